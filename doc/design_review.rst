@@ -55,7 +55,7 @@ DR6   ``ring_rst_n`` released just before a     serious    Frames are separated 
       done mark.                                           a 6-bit address.
 DR7   With pre 2,500 and a match at sample      moderate   A trigger qualifies only when pre + L +   ``main_reset`` run, with a
       1,000 after ``rst_n``, the record would              1 samples have been stored without a gap  match at the first sample that
-      start at index -1,517, so its first                  since the reset or the last writer hold.  can qualify and one sample
+      start at index -1,516, so its first                  since the reset or the last writer hold.  can qualify and one sample
       beats come from slots written before the             The first sample accepted after the       earlier
       reset or never written.                              reset is stated.
 DR8   Rounding to nearest adds a 12- to 16-bit  serious    The stage that forms the truncated terms  Placement run record (slack of

@@ -20,9 +20,9 @@ Units and pipeline
 
 The trigger path advances one step for each accepted input sample and holds
 while ``s_iq_tvalid`` is low, so its latency is a fixed number of samples.
-The event register sits at depth L = 17 behind the input register (the
+The event register sits at depth L = 16 behind the input register (the
 trigger path specification, section Advance and latency), and the capture
-controller places the trigger sample at n - 17 for an event reported with
+controller places the trigger sample at n - 16 for an event reported with
 sample n. Loop latencies are counted in cycles at full rate.
 
 ============================  ===============================================  ==========  =====
@@ -131,9 +131,9 @@ in every cycle. This gives two limits:
 
    pre + max(post, L) + 1  <=  3072 - 31
    SUM_MAX = 3072 - 32     = 3040      limit on pre + post
-   PRE_MAX = SUM_MAX - L   = 3023      limit on pre, L = 17
+   PRE_MAX = SUM_MAX - L   = 3024      limit on pre, L = 16
 
-Qualification alone would allow pre up to 3071 - L (3,054). That bound leaves
+Qualification alone would allow pre up to 3071 - L (3,055). That bound leaves
 no margin for the start-up when post is L or less, and it lies above SUM_MAX,
 so the tighter PRE_MAX is the one that holds the writer off the record. The
 limits apply to the lengths latched at acceptance, pre first and then post to
