@@ -414,17 +414,17 @@ Addresses not listed read 0 and ignore writes. Unused bits read 0.
    * - 0x09
      - ``LOOP_GAINS``
      - RW
-     - see trigger path specification
+     - 0x0327114A
      - Bits 7:0 timing Kp, 15:8 timing Ki, 23:16 carrier Kp, 31:24 carrier Ki
    * - 0x0A
      - ``COEF_LO``
      - RW
-     - see trigger path specification
+     - 0xF0F6467F
      - Coefficients c0 (bits 7:0, centre tap) to c3 (bits 31:24), signed
    * - 0x0B
      - ``COEF_HI``
      - RW
-     - see trigger path specification
+     - 0x01FD0307
      - Coefficients c4 (bits 7:0) to c7 (bits 31:24), signed; taps beyond
        the filter's length are stored and not used
    * - 0x0C

@@ -1,0 +1,13 @@
+// Macro stand-in for the bank read proof; read data is left free
+
+module sram_2p_256x32 (
+  input  logic        clk,
+  input  logic        write_enable,
+  input  logic [7:0]  write_address,
+  input  logic [31:0] write_data,
+  input  logic        read_enable,
+  input  logic [7:0]  read_address,
+  output logic [31:0] read_data
+);
+
+endmodule
