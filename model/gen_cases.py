@@ -132,7 +132,7 @@ def write_case(directory, case, config, words, result):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--taps", type=int, default=13, choices=(11, 13, 15))
+    parser.add_argument("--taps", type=int, default=11, choices=(11, 13, 15))
     parser.add_argument("--out", default=os.path.join(os.path.dirname(__file__), "..", "tests", "cases"))
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)

@@ -72,7 +72,7 @@ DEFAULT_SYNC_WORD = 0xF66EC5751DAE1A78
 
 @dataclass
 class Config:
-    taps: int = 13
+    taps: int = 11
     shift: int = 4
     coef: list = field(default_factory=lambda: list(DEFAULT_COEF))
     sync_word: int = DEFAULT_SYNC_WORD

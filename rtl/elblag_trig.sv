@@ -1,7 +1,7 @@
 // Elblag-TRIG top level
 
 module elblag_trig #(
-  parameter int TAPS = 13
+  parameter int TAPS = 11
 ) (
   input  logic         clk,
   input  logic         rst_n,

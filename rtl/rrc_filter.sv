@@ -1,7 +1,7 @@
 // Root-raised-cosine matched filter
 
 module rrc_filter #(
-  parameter int TAPS = 13
+  parameter int TAPS = 11
 ) (
   input  logic               clk,
   input  logic               rst_n,

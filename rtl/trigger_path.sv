@@ -1,7 +1,7 @@
 // QPSK sync word trigger path
 
 module trigger_path #(
-  parameter int TAPS = 13
+  parameter int TAPS = 11
 ) (
   input  logic        clk,
   input  logic        rst_n,

@@ -1,6 +1,6 @@
 # Trigger path unit test, included by the top Makefile and run from the repository root
 
-TRIGGER_PATH_TAPS ?= 13
+TRIGGER_PATH_TAPS ?= 11
 TRIGGER_PATH_RANDOM ?= 8
 TRIGGER_PATH_SEED ?= 1
 

@@ -204,7 +204,7 @@ def directed_cases(taps, directory):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--taps", type=int, nargs="+", default=[13])
+    parser.add_argument("--taps", type=int, nargs="+", default=[11])
     parser.add_argument("--random", type=int, default=8, help="random cases per TAPS value")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--rtl", default=os.path.join(ROOT, "rtl"), help="folder of the RTL under test")
@@ -221,7 +221,7 @@ def main():
             failed += 1
             continue
         cases_dir = os.path.join(ROOT, "tests", "cases")
-        if taps != 13:
+        if taps != 11:
             cases_dir = os.path.join(BUILD, f"cases_taps{taps}")
             os.makedirs(cases_dir, exist_ok=True)
             subprocess.run([sys.executable, os.path.join(ROOT, "model", "gen_cases.py"),

@@ -4,7 +4,7 @@
 
 module trigger_path_tb;
 
-  parameter int TAPS = 13;
+  parameter int TAPS = 11;
   localparam int MAX_SAMPLES = 65536;
 
   logic        clk = 1'b0;
