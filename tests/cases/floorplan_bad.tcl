@@ -19,10 +19,12 @@ foreach inst [$block getInsts] {
     set victim $inst
   }
 }
-set box [$victim getBBox]
+set x0 [[$victim getBBox] xMin]
+set y0 [[$victim getBBox] yMin]
 $victim setPlacementStatus PLACED
 $victim setOrient MX
-$victim setLocation [$box xMin] [$box yMin]
+lassign [$victim getLocation] x y
+$victim setLocation [expr {$x + $x0 - [[$victim getBBox] xMin]}] [expr {$y + $y0 - [[$victim getBBox] yMin]}]
 puts "floorplan_bad: [$victim getName] turned to MX"
 
 # Move a south pin to the east edge

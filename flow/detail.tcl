@@ -1,0 +1,40 @@
+# Repair and detailed placement
+source flow/load.tcl
+source flow/settings/place.tcl
+read_stage place
+set_routing_layers -signal $route_min_layer-$route_max_layer
+set_max_fanout $max_fanout [current_design]
+
+# Repair slew, capacitance and fanout on the placed wires
+estimate_parasitics -placement
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+
+# Repair setup paths with sizing and buffering
+repair_timing -setup -setup_margin $setup_margin
+global_connect
+
+# Legalize
+detailed_placement -max_displacement $max_displacement
+optimize_mirroring
+check_placement -verbose
+
+# Check that every supply pin reaches the grid
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
+
+# Report timing at the slow corner
+estimate_parasitics -placement
+set stage $out/detail
+report_worst_slack -max -digits 3 > $stage/timing.rpt
+report_tns -max -digits 3 >> $stage/timing.rpt
+report_worst_slack -min -digits 3 >> $stage/timing.rpt
+report_check_types -scenes slow -max_slew -max_capacitance -max_fanout -violators >> $stage/timing.rpt
+report_checks -path_delay max -scenes slow -group_path_count $report_paths -endpoint_path_count 1 \
+  -sort_by_slack -fields {slew cap fanout} -digits 3 > $stage/paths.rpt
+report_design_area
+foreach line [split [exec cat $stage/timing.rpt] "\n"] {
+  puts "detail: $line"
+}
+
+write_stage detail

@@ -1,0 +1,28 @@
+# Global placement
+source flow/load.tcl
+source flow/settings/place.tcl
+source flow/settings/scan.tcl
+read_stage grid
+set_routing_layers -signal $route_min_layer-$route_max_layer
+
+# Place the cells
+set options [list -density $place_density -pad_left $place_padding -pad_right $place_padding]
+if {$place_timing_driven} {
+  lappend options -timing_driven
+}
+if {$place_routability_driven} {
+  lappend options -routability_driven
+}
+global_placement {*}$options
+file mkdir $out/place
+write_db $out/place/global.odb
+
+# Stitch the scan chains by location
+source flow/stitch.tcl
+global_connect
+
+# Report timing with the chains in place
+estimate_parasitics -placement
+report_worst_slack -max -digits 3
+report_tns -digits 3
+write_stage place

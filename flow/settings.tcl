@@ -1,0 +1,37 @@
+# Flow settings shared by every stage
+
+set design elblag_trig
+set threads 8
+
+# Kit views
+set pdk $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+
+set tech_lef $platform/lef/sg13g2_tech.lef
+set cell_lef $platform/lef/sg13g2_stdcell.lef
+
+set sram_master RM_IHPSG13_2P_256x32_c2_bm_bist
+set sram_lef $pdk/sg13g2_sram/lef/$sram_master.lef
+
+set slow_libs [list \
+  $pdk/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $pdk/sg13g2_sram/lib/${sram_master}_slow_1p08V_125C.lib]
+set fast_libs [list \
+  $pdk/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $pdk/sg13g2_sram/lib/${sram_master}_fast_1p32V_m55C.lib]
+
+# Constraints by mode
+set sdc_func constraints/func.sdc
+set sdc_shift constraints/shift.sdc
+
+# Cells the tools must not pick
+set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+
+# Signal and supply layers
+set signal_layers Metal1-Metal5
+set route_min_layer Metal2
+set route_max_layer Metal5
+set supply_pin_layer TopMetal1
+
+# Synchronizer wrappers
+set synchronizer_modules {sync_cell reset_sync}
