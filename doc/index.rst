@@ -14,3 +14,5 @@ channel, hardened once in IHP SG13G2 at 140 MHz and placed twice on the ASIC.
   the plan, their fixes and what covers them.
 - `Elblag-TRIG integration notes <integration.html>`_ tell the chip team what
   is delivered and how to connect it.
+- `Elblag-TRIG late changes <eco.html>`_ describe the two ECO revisions and
+  how their patches are applied.
