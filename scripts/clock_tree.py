@@ -1,0 +1,170 @@
+#!/usr/bin/env python3
+# Clock tree check
+
+import argparse
+import os
+import re
+import shutil
+import subprocess
+import sys
+import threading
+import time
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+NAME = "clock_tree"
+CORNERS = ["slow", "fast"]
+CLOCKS = ["clk", "ring_clk"]
+SRAM_CLOCK_PINS = 24
+DEADLINE_SECONDS = 290
+
+
+def say(message):
+    print(f"{NAME}: {message}", flush=True)
+
+
+def fail(message):
+    print(f"{NAME}: {message}", flush=True)
+    print(f"FAIL {NAME}", flush=True)
+    sys.exit(1)
+
+
+def run_corner(corner, args, out, deadline, results):
+    spef = getattr(args, f"spef_{corner}") or args.spef or ""
+    env = dict(os.environ, CLOCK_TREE_ODB=os.path.join(ROOT, args.design), CLOCK_TREE_CORNER=corner,
+               CLOCK_TREE_SPEF=os.path.join(ROOT, spef) if spef else "",
+               CLOCK_TREE_STRUCTURE="1" if corner == CORNERS[0] else "0")
+    log = os.path.join(out, f"{corner}.log")
+    command = ["openroad", "-no_init", "-no_splash", "-threads", "2", "-exit", "scripts/clock_tree.tcl"]
+    with open(log, "w") as handle:
+        try:
+            result = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, env=env, cwd=ROOT,
+                                    timeout=max(1, deadline - time.monotonic()))
+            code = result.returncode
+        except subprocess.TimeoutExpired:
+            code = "time-out"
+    with open(log, errors="replace") as handle:
+        results[corner] = (code, handle.read().split("\n"))
+
+
+def parse(corner, lines):
+    figures = {"arrivals": {}, "structure": {}, "unclocked": [], "count": None, "parasitics": None, "done": False}
+    for line in lines:
+        if line.startswith("[ERROR") or line.startswith("Error"):
+            fail(f"{corner}: {line}")
+        if not line.startswith(f"{NAME}:"):
+            continue
+        fields = line.split()
+        if re.fullmatch(r"clock_tree: arrivals \S+ (register|sram) \d+ [-\d.]+ [-\d.]+ [-\d.]+", line):
+            figures["arrivals"][(fields[2], fields[3])] = (int(fields[4]), *map(float, fields[5:8]))
+        elif re.fullmatch(r"clock_tree: structure \S+( \d+){7} \S*", line):
+            figures["structure"][fields[2]] = list(map(int, fields[3:10])) + fields[10:11]
+        elif re.fullmatch(r"clock_tree: unclocked count \d+", line):
+            figures["count"] = int(fields[3])
+        elif re.fullmatch(r"clock_tree: unclocked \S+", line):
+            figures["unclocked"].append(fields[2])
+        elif re.fullmatch(r"clock_tree: corner \S+ parasitics .*", line):
+            figures["parasitics"] = line.split("parasitics ", 1)[1]
+        elif re.fullmatch(r"clock_tree: corner \S+ done", line):
+            figures["done"] = True
+        else:
+            fail(f"{corner}: unparsed line: {line}")
+    if not figures["done"] or figures["count"] is None:
+        fail(f"{corner}: the timing session did not finish")
+    return figures
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Report skew and insertion delay of each clock tree")
+    parser.add_argument("design", nargs="?", default="build/flow/final/elblag_trig.odb", help="database (.odb)")
+    parser.add_argument("--spef", help="parasitics for both corners")
+    parser.add_argument("--spef-slow", help="parasitics for the slow corner")
+    parser.add_argument("--spef-fast", help="parasitics for the fast corner")
+    parser.add_argument("--out", default="build/checks/clock_tree", help="work folder")
+    args = parser.parse_args()
+    deadline = time.monotonic() + DEADLINE_SECONDS
+    start = time.monotonic()
+
+    # Check the inputs and tools
+    for path in [args.design, args.spef, args.spef_slow, args.spef_fast, "constraints/func.sdc"]:
+        if path and not os.path.isfile(os.path.join(ROOT, path)):
+            fail(f"no file {path}")
+    if not args.design.endswith(".odb"):
+        fail(f"{args.design} is not a database")
+    if shutil.which("openroad") is None:
+        fail("openroad is not installed")
+    out = os.path.join(ROOT, args.out)
+    shutil.rmtree(out, ignore_errors=True)
+    os.makedirs(out)
+
+    # Time the trees at both corners, one session each
+    say(f"timing {args.design} at the {' and '.join(CORNERS)} corners (logs in {args.out})")
+    results = {}
+    threads = [threading.Thread(target=run_corner, args=(corner, args, out, deadline, results)) for corner in CORNERS]
+    for thread in threads:
+        thread.start()
+    for thread in threads:
+        thread.join()
+    figures = {}
+    for corner in CORNERS:
+        code, lines = results[corner]
+        if code != 0:
+            print("\n".join(lines[-20:]))
+            fail(f"{corner}: openroad ended with {code}, see {args.out}/{corner}.log")
+        figures[corner] = parse(corner, lines)
+        say(f"{corner}: parasitics {figures[corner]['parasitics']}")
+
+    # Print insertion delay and skew over the rising arrivals at the sinks
+    failures = []
+    say("rising clock arrival at the sinks, without derates (ns)")
+    say(f"{'tree':<9} {'corner':<6} {'sinks':<10} {'count':>6} {'min':>7} {'mean':>7} {'max':>7} {'skew':>7}")
+    for clock in CLOCKS:
+        for corner in CORNERS:
+            arrivals = figures[corner]["arrivals"]
+            rows = [(label, arrivals[(clock, group)]) for label, group in [("registers", "register"), ("SRAM pins", "sram")]
+                    if (clock, group) in arrivals]
+            if len(rows) == 2:
+                count = rows[0][1][0] + rows[1][1][0]
+                mean = (rows[0][1][0] * rows[0][1][2] + rows[1][1][0] * rows[1][1][2]) / count
+                rows.append(("all", (count, min(rows[0][1][1], rows[1][1][1]), mean, max(rows[0][1][3], rows[1][1][3]))))
+            for label, (count, low, mean, high) in rows:
+                say(f"{clock:<9} {corner:<6} {label:<10} {count:>6} {low:>7.3f} {mean:>7.3f} {high:>7.3f} {high - low:>7.3f}")
+            if not rows or rows[0][0] != "registers":
+                failures.append(f"no clocked register on {clock} at the {corner} corner")
+        sram_pins = figures[CORNERS[0]]["arrivals"].get((clock, "sram"), (0,))[0]
+        if clock == "clk" and sram_pins != SRAM_CLOCK_PINS:
+            failures.append(f"{sram_pins} SRAM clock pins on clk, expected {SRAM_CLOCK_PINS}")
+    say("the specification sets no skew or insertion delay for either tree, so these figures are not held to a limit")
+
+    # Report each tree's structure from the first corner's session
+    for clock in CLOCKS:
+        if clock not in figures[CORNERS[0]]["structure"]:
+            failures.append(f"no structure reported for {clock}")
+            continue
+        buffers, gates, sinks, direct, shallow, deep, widest, widest_net = figures[CORNERS[0]]["structure"][clock]
+        say(f"{clock}: {buffers} buffers and {gates} clock gates, {sinks} sinks at {shallow} to {deep} buffer levels, "
+            f"largest fanout {widest} on {widest_net}")
+        if buffers == 0:
+            failures.append(f"the {clock} tree is missing: no buffer stands between the {clock} port and its {sinks} sinks")
+        elif direct:
+            failures.append(f"{direct} sinks of {clock} are not behind a tree buffer")
+
+    # Fail on any register or SRAM clock pin without a clock
+    unclocked = figures[CORNERS[0]]["count"]
+    for name in figures[CORNERS[0]]["unclocked"]:
+        say(f"unclocked sink {name}")
+    if unclocked:
+        failures.append(f"{unclocked} register or SRAM clock pin{'s receive' if unclocked > 1 else ' receives'} no clock")
+
+    say(f"run time {time.monotonic() - start:.0f} s")
+    if failures:
+        for failure in failures:
+            say(failure)
+        fail(f"{len(failures)} failures")
+    print(f"PASS {NAME}: both trees are built and every register and SRAM clock pin is clocked", flush=True)
+
+
+if __name__ == "__main__":
+    try:
+        main()
+    except Exception as error:
+        fail(f"stopped by {type(error).__name__}: {error}")
