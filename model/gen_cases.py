@@ -124,6 +124,12 @@ def write_case(directory, case, config, words, result):
     ]
     for n in result.events:
         rows.append((int(n), f"event at sample {int(n)}, trigger sample {int(n) - tp.LATENCY}"))
+
+    # List the squared magnitude of each event's symbol
+    event_samples = result.symbol_advances + 6
+    for n in result.events:
+        symbol = int(np.nonzero(event_samples == n)[0][0])
+        rows.append((int(result.magnitude[symbol]), f"squared magnitude of the event at sample {int(n)}"))
     with open(os.path.join(directory, case.name + ".config.hex"), "w") as out:
         out.write(header)
         for value, note in rows:
