@@ -65,7 +65,6 @@
       "+test=ring_reset",
       "+test=ring",
       "+test=config",
-      "+test=review",
       "+test=levels"
     ]
   },

@@ -151,10 +151,6 @@ module elblag_trig_tb;
     return (random_word() % 100) < percent;
   endfunction
 
-  function automatic int random_range(input int low, input int high);
-    return low + int'(random_word() % (high - low + 1));
-  endfunction
-
   // Clocks
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
@@ -327,12 +323,11 @@ module elblag_trig_tb;
     note($sformatf("case %s: %0d samples, TAPS %0d, events at%s", name, case_length, case_config[1], text));
   endtask
 
-  // Main domain: reset tracking
+  // Main domain reset tracking
   bit main_in_reset = 1'b0;
   int release_edges = 0;
   bit main_active = 1'b0;
   bit outputs_in_reset = 1'b1;
-  longint release_ring_cycle = 0;
 
   // Accepted samples, by sample index
   int next_index = 0;
@@ -340,9 +335,9 @@ module elblag_trig_tb;
   longint sample_edge [MEMORY_DEPTH];
   int edge_index [8];
   int unstored_sure_max = -1;
+  int unstored_maybe_max = -1;
   int case_events_first = -1;
   realtime sample_time = 0;
-  int unstored_maybe_max = -1;
 
   // Input feeder
   typedef enum int {FEED_OFF, FEED_CASE, FEED_RANDOM} feed_mode_t;
@@ -705,7 +700,9 @@ module elblag_trig_tb;
     held_last = m_cap_tlast;
   endfunction
 
-  // Writer hold: whether an accepted sample can have been stored
+  // Classify each accepted sample as stored, not stored or unknown. A sample is taken as not stored
+  // only deep in a long stall, allowing the design up to READ_AHEAD_MAX beats read ahead of the pins
+  // and WRITE_DELAY_MAX cycles from acceptance to the write.
   function automatic void classify_sample(input int index);
     int offset;
     if (!record_open) begin
@@ -866,7 +863,6 @@ module elblag_trig_tb;
   endfunction
 
   function automatic void main_release_seen();
-    release_ring_cycle = ring_cycle;
     last_transfer_ring_cycle = ring_cycle + LOAD_RING_CYCLES;
     loaded_state = EITHER;
     loaded_deadline = ring_cycle + LOAD_RING_CYCLES + 2;
@@ -909,7 +905,7 @@ module elblag_trig_tb;
     -> main_tick;
   end
 
-  // Inputs change between edges
+  // Drive inputs at the falling edge, so that registers behind clock gates never race the bench
   always @(negedge clk) begin
     s_iq_tvalid <= drive_valid;
     s_iq_tdata <= drive_data;
@@ -1564,16 +1560,6 @@ module elblag_trig_tb;
     end
     note($sformatf("gapped input: %0d beats in %0d cycles", figure_beats, figure_cycles));
     check_status("gapped, long records");
-
-    load_case("close");
-    set_lengths(0, 0);
-    restart_main();
-    play_case(50);
-    wait_quiet();
-    if (record_count != 5 + case_events.size()) begin
-      fail($sformatf("%0d records in all, expected %0d", record_count, 5 + case_events.size()));
-    end
-    check_status("gapped, one-beat records");
   endtask
 
   task automatic run_stalls();
@@ -1662,7 +1648,7 @@ module elblag_trig_tb;
     ring_write(REG_SYNC_MASK, case_mask);
     check_status("TRIGGER_DROPPED set again, then a write of ones elsewhere");
 
-    // Event one edge before the last beat: accepted, back to back on one bank
+    // Take the last beat one and two edges after the event's sample, with both records on one bank
     set_lengths(60, 4);
     wait_settled();
     for (int late = 1; late <= 2; late++) begin
@@ -1723,7 +1709,7 @@ module elblag_trig_tb;
     check_all_registers("after the main reset");
     check_status("after the main reset");
 
-    // Sample 0 at the first accepting edge: a record from sample 0, then one sample too early
+    // Feed sample 0 at the first accepting edge, with a record from sample 0 and one sample too early
     load_case("short");
     for (int early = 0; early < 2; early++) begin
       set_lengths(case_events[0] - LATENCY + early, 10);
@@ -1737,7 +1723,7 @@ module elblag_trig_tb;
       end
     end
 
-    // The same against a sync word at the first symbol, fed once the image is loaded
+    // Repeat against a sync word at the first symbol, fed once the image is loaded
     load_case("early");
     for (int early = 0; early < 2; early++) begin
       set_lengths(case_events[0] - LATENCY + early, 10);
@@ -1751,7 +1737,7 @@ module elblag_trig_tb;
       end
     end
 
-    // Reset placed after a ring write, and in the middle of status transfers
+    // Place the reset after a ring write, and in the middle of status transfers
     load_case("short");
     for (int step = 0; step < 10; step++) begin
       old_count = trigger_count;
@@ -1812,7 +1798,7 @@ module elblag_trig_tb;
     check_all_registers("after the ring reset");
     check_status("after the ring reset");
 
-    // Ring reset while a record drains: the record completes, then the trigger is off
+    // Reset the ring while a record drains, which completes it and turns the trigger off
     load_case("close");
     configure_case(100, 300, 1'b1);
     restart_main();
@@ -1949,7 +1935,7 @@ module elblag_trig_tb;
     ring_expect(REG_THRESHOLD, value);
     note("frames with nonzero hop counts passed");
 
-    // Done frames pass unchanged
+    // Pass done frames, decreasing a hop count that is not 0
     for (int hop = 0; hop < 6; hop += 5) begin
       for (int write = 0; write < 2; write++) begin
         ring_flush();
@@ -2033,6 +2019,7 @@ module elblag_trig_tb;
 
   task automatic run_config();
     logic [63:0] turned;
+    int first;
     int remaining;
     realtime previous_write;
     realtime resume_at;
@@ -2139,13 +2126,25 @@ module elblag_trig_tb;
     if (trigger_count != 1) begin
       fail("no trigger with ENABLE 1");
     end
-  endtask
 
-  task automatic run_review();
+    // One trigger for each sync word with gapped input and one-beat records
+    load_case("close");
+    configure_case(0, 0, 1'b1);
+    restart_main();
+    first = record_count;
+    play_case(50);
+    wait_quiet();
+    if (record_count - first != case_events.size()) begin
+      fail($sformatf("%0d records, expected %0d", record_count - first, case_events.size()));
+    end
+    check_status("gapped, one-beat records");
+
+    first = record_count;
     load_case("stream");
 
     // PRE_LENGTH then POST_LENGTH in the order that defeats a clamp at the write
     configure_case(1000, 1900, 1'b1);
+    restart_main();
     set_lengths(2500, 400);
     ring_expect(REG_PRE_LENGTH, 2500);
     ring_expect(REG_POST_LENGTH, 400);
@@ -2155,23 +2154,24 @@ module elblag_trig_tb;
     fork
       play_case(100);
       begin
-        wait_record_count(2);
+        wait_record_count(first + 2);
         wait_cycles(20);
         note("POST_LENGTH to 100 while the record fills");
         ring_write(REG_POST_LENGTH, 100);
-        wait_record_count(3);
+        wait_record_count(first + 3);
         wait_cycles(5);
         note("ring reset while the record fills");
         ring_reset_across_frame(2);
       end
     join
     wait_quiet();
-    if (record_count != 3) begin
-      fail($sformatf("%0d records, expected 3", record_count));
+    if (record_count - first != 3) begin
+      fail($sformatf("%0d records, expected 3", record_count - first));
     end
-    check_status("review cases");
-    check_all_registers("review cases");
+    check_status("lengths kept per record");
+    check_all_registers("after the ring reset");
   endtask
+
 
   // Threshold at each event's squared magnitude and one above it
   task automatic run_levels_of(input string name);
@@ -2274,7 +2274,6 @@ module elblag_trig_tb;
       "ring_reset": run_ring_reset();
       "ring": run_ring();
       "config": run_config();
-      "review": run_review();
       "levels": run_levels();
       "case": run_case();
       default: fail($sformatf("unknown test '%s'", test_name));
