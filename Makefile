@@ -91,6 +91,84 @@ $(FLOW_DIR)/detail/inputs.sha: $(call stage_odb,place) flow/detail.tcl flow/sett
 $(call stage_odb,detail): $(FLOW_DIR)/detail/inputs.sha
 	$(call run_stage,detail,$(OPENROAD) flow/detail.tcl)
 
+.PHONY: cts route finish views signoff
+
+cts: $(call stage_odb,cts)
+
+# Clock trees, and repair at both corners
+$(FLOW_DIR)/cts/inputs.sha: $(call stage_odb,detail) flow/cts.tcl flow/cts_shift.tcl flow/settings/cts.tcl flow/settings/place.tcl $(FLOW_COMMON) constraints/shift.sdc FORCE
+	$(stamp)
+
+$(call stage_odb,cts): $(FLOW_DIR)/cts/inputs.sha
+	$(call run_stage,cts,$(OPENROAD) flow/cts.tcl)
+	$(call run_stage,cts_shift,$(OPENROAD) flow/cts_shift.tcl)
+
+route: $(call stage_odb,postroute)
+
+# Global routing, antennas and fill
+$(FLOW_DIR)/global_route/inputs.sha: $(call stage_odb,cts) flow/global_route.tcl flow/settings/route.tcl flow/settings/place.tcl $(FLOW_COMMON) FORCE
+	$(stamp)
+
+$(call stage_odb,global_route): $(FLOW_DIR)/global_route/inputs.sha
+	$(call run_stage,global_route,$(OPENROAD) flow/global_route.tcl)
+
+# Detailed routing
+$(FLOW_DIR)/route/inputs.sha: $(call stage_odb,global_route) flow/route.tcl flow/settings/route.tcl flow/settings/place.tcl $(FLOW_COMMON) FORCE
+	$(stamp)
+
+$(call stage_odb,route): $(FLOW_DIR)/route/inputs.sha
+	$(call run_stage,route,$(OPENROAD) flow/route.tcl)
+
+# Repair on the extracted routes
+$(FLOW_DIR)/postroute/inputs.sha: $(call stage_odb,route) flow/extract.tcl flow/postroute.tcl flow/settings/postroute.tcl flow/settings/route.tcl flow/settings/finish.tcl flow/settings/place.tcl $(FLOW_COMMON) FORCE
+	$(stamp)
+
+$(call stage_odb,postroute): $(FLOW_DIR)/postroute/inputs.sha
+	$(call run_stage,extract,EXTRACT_ODB=$(call stage_odb,route) EXTRACT_SPEF=$(@D)/route.spef $(OPENROAD) flow/extract.tcl)
+	$(call run_stage,postroute,$(OPENROAD) flow/postroute.tcl)
+
+FINAL_GDS := $(FLOW_DIR)/final/$(DESIGN).gds
+
+finish: $(FINAL_GDS)
+
+# Final database, DEF, netlist, parasitics and GDS
+$(FLOW_DIR)/final/inputs.sha: $(call stage_odb,postroute) flow/finish.tcl flow/stream.py flow/settings/finish.tcl $(FLOW_COMMON) FORCE
+	$(stamp)
+
+$(FINAL_GDS): $(FLOW_DIR)/final/inputs.sha
+	$(call run_stage,finish,QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/finish.tcl)
+
+VIEWS_DIR := build/views/$(DESIGN)
+
+views: $(VIEWS_DIR)/views.done
+
+# Hand-off views, one session for each corner and mode
+$(VIEWS_DIR)/inputs.sha: $(FINAL_GDS) flow/views.tcl flow/settings/finish.tcl $(FLOW_COMMON) constraints/shift.sdc FORCE
+	$(stamp)
+
+$(VIEWS_DIR)/views.done: $(VIEWS_DIR)/inputs.sha
+	$(call run_stage,views_slow,VIEW=slow VIEWS_DIR=$(VIEWS_DIR) $(OPENROAD) flow/views.tcl)
+	$(call run_stage,views_typ,VIEW=typ VIEWS_DIR=$(VIEWS_DIR) $(OPENROAD) flow/views.tcl)
+	$(call run_stage,views_fast,VIEW=fast VIEWS_DIR=$(VIEWS_DIR) $(OPENROAD) flow/views.tcl)
+	$(call run_stage,views_func,VIEW=func VIEWS_DIR=$(VIEWS_DIR) $(OPENROAD) flow/views.tcl)
+	$(call run_stage,views_shift,VIEW=shift VIEWS_DIR=$(VIEWS_DIR) $(OPENROAD) flow/views.tcl)
+	cp $(FINAL_GDS) $(VIEWS_DIR)/$(DESIGN).gds
+	@touch $@
+
+# The project's own sign-off checks, as make targets that fail on a miss
+SIGNOFF_CHECKS := checks
+
+# Sign-off of the whole block, built from the checkout: the command's
+# verdict, then every check, and a failure of any fails the target
+signoff: $(FINAL_GDS) views
+	@status=0; \
+	$(SIGNOFF) run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN) || status=1; \
+	for check in $(SIGNOFF_CHECKS); do \
+	  echo "signoff: running make $$check"; \
+	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
+	done; \
+	exit $$status
+
 # Picture of the placed design
 image: $(call stage_odb,detail)
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/image.tcl 2>&1 | grep "^image"
@@ -128,3 +206,26 @@ early: $(call stage_odb,place)
 
 clean:
 	rm -rf $(FLOW_DIR)
+
+# Project checks, late changes and the trigger path unit test
+include scripts/checks.mk
+include eco/eco.mk
+include tests/trigger_path/Makefile
+
+# Continuous integration, the README's test command
+CI_CHECKS_ODB := $(call stage_odb,detail)
+
+.PHONY: ci ci-signoff ci-checks formal
+
+ci: ci-signoff trigger-path-test formal ci-flow ci-checks
+	@echo "ci: 5 passed, 0 failed"
+
+ci-signoff:
+	$(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage --out build/signoff/ci
+
+formal:
+	$(MAKE) -C formal
+
+ci-checks: $(CI_CHECKS_ODB)
+	$(MAKE) --no-print-directory check-scan-shift check-targets check-four-state CHECK_ODB=$(CI_CHECKS_ODB)
+	$(MAKE) --no-print-directory test-checks CHECK_ODB=$(CI_CHECKS_ODB)

@@ -1,6 +1,9 @@
 include = "signoff/elblag_trig.limits.toml"
 design = "design.json"
 
+# Time-outs of the tools, for a 2.95 x 1.48 mm die with twelve SRAMs
+patience = 4
+
 [files]
 synth = "build/flow/synth/elblag_trig.synth.v"
 odb = "build/flow/final/elblag_trig.odb"
@@ -73,3 +76,31 @@ reason = "scan flip-flops, chains and lockup latches are added by the flow after
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes between the clk and ring_clk trees"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_cdc.config_request", "u_config_cdc.config_acknowledge", "u_config_cdc.load_request", "u_config_cdc.status_request", "u_config_cdc.status_acknowledge"]
+reason = "handshake requests and acknowledges between clk and ring_clk, each through a two-flop sync_cell (stage1, q)"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_cdc.config_transfer"]
+reason = "the ring side holds config_transfer from request to acknowledge, and the main side copies it into config_active (the cfg_* registers) through u_config_active_gate, enabled by the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_cdc.status_transfer"]
+reason = "the main side holds status_transfer from request to acknowledge, and the ring side copies it into status_copy (the ring_status registers) through u_status_copy_gate, enabled by the synchronized request"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "each reset is asserted asynchronously and released through its own reset_sync (u_main_reset, u_ring_reset)"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "scan_mode bypasses both reset synchronizers, so the reset pins reach the flip-flops directly, and the tester holds them still while it shifts"

@@ -1,0 +1,28 @@
+# Clock tree settings
+
+# Tree shape within the Liberty's fanout limit of 8, which sign-off applies
+# to clock nets too. Leaves take at most 8 registers, and the upper levels are
+# buffered every 100 um.
+set cts_cluster_size 8
+set cts_cluster_diameter 60
+set cts_buffer_distance 100
+set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_root_buffer sg13g2_buf_16
+
+# Delay cells at the root of ring_clk, added until its mean insertion delay
+# is within the tolerance of clk's at the slow corner
+set ring_balance_cell sg13g2_dlygate4sd1_1
+set ring_balance_tolerance 0.1
+set ring_balance_limit 20
+
+# SRAM input hold: "early" clocks the macros from their own tree, hung on the
+# clock root after the register tree is built, so that their clock edge comes
+# before the registers that launch their inputs. "delay" leaves them in the
+# register tree and lets hold repair put delay cells on their inputs.
+set sram_clock_plan delay
+set sram_clock_pins {A_CLK B_CLK}
+
+# Repair after the tree at both corners
+set cts_setup_margin 0.05
+set cts_hold_margin 0.05
+set cts_max_buffer_percent 20

@@ -1,0 +1,12 @@
+# Settings of the repair on the extracted routes
+
+# Repair margins, against the nominal extraction of the kit's flow rules
+set post_setup_margin 0.0
+set post_hold_margin 0.05
+set post_max_buffer_percent 20
+
+# Port registers more than the band ahead of their clock's mean arrival at
+# the slow corner get a delay cell on their clock pins, in a few rounds
+set port_skew_cell sg13g2_dlygate4sd1_1
+set port_skew_band 0.25
+set port_skew_rounds 4
