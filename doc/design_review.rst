@@ -69,7 +69,10 @@ DR9   The unit estimates already held their     moderate   The estimate is resta
       added again to reach 32,000. The area                taps) and the core sized from 0.60 mm2
       left out the clock tree and repair, so               of cells. ``TAPS`` is set from the first
       the first core came out about 2 points               synthesis, and the design is neither
-      over 45%.                                            padded nor cut.
+      over 45%.                                            padded nor cut. Run 1 measured 40,092
+                                                           cells at 13 taps, so ``TAPS`` is 11
+                                                           and the planned size is corrected to
+                                                           about 38,800 cells.
 ====  ========================================  =========  ========================================  ==============================
 
 Severity is serious where the fault loses or corrupts data, hangs the block

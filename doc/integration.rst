@@ -38,19 +38,21 @@ views from the kit and read each SPEF with ``-path`` set to the instance.
 Outline and pins
 ----------------
 
-The planned die is 2,840 x 1,420 um, with the long edges north and south. The
-LEF from ``make views`` is the reference, since the outline is fixed at RTL
-freeze from the measured cell area. Every port has a register next to its
-pin except ``m_cap_tready``, which drives 35 register enables.
+The die is 2,952 x 1,476 um, with the long edges north and south, around a
+core of 2,911.7 x 1,455.3 um. It was sized from the cell area that run 3 in
+the runs table measured. The LEF from ``make views`` is the reference, since
+the outline is fixed again at RTL freeze from the measured cell area. Every
+port has a register next to its pin except ``m_cap_tready``, which drives 35
+register enables.
 
 ======  ==========================================================  =======  ========
 Edge    Ports                                                       Layer    Pitch
 ======  ==========================================================  =======  ========
-West    ``s_iq``, ``clk``, ``rst_n`` at mid-height, ring ports      Metal3   4.8 um
+West    ``s_iq``, ``clk``, ``rst_n`` at mid-height, ring ports      Metal3   5.04 um
         above, scan ports below (73 pins)
-East    ``m_cap`` and ``trig`` at mid-height (69 pins)              Metal3   4.8 um
-South   ``pt_in`` (129 pins), x = 190 to 440 um of the core         Metal2   1.68 um
-North   ``pt_out`` (129 pins), each above its ``pt_in`` bit         Metal2   1.68 um
+East    ``m_cap`` and ``trig`` at mid-height (69 pins)              Metal3   5.04 um
+South   ``pt_in`` (129 pins), x = 190 to 436 um of the core         Metal2   1.92 um
+North   ``pt_out`` (129 pins), each above its ``pt_in`` bit         Metal2   1.92 um
 ======  ==========================================================  =======  ========
 
 You can place the block in R0, MX, MY or R180. A quarter turn would make its
@@ -61,10 +63,11 @@ Power
 -----
 
 The block has two supplies, ``VDD`` and ``VSS``. Its supply pins are its
-vertical TopMetal1 straps, 2.2 um wide at a pitch of 75.6 um across the whole
-width. The SRAMs' ``VDD!`` and ``VDDARRAY!`` are joined to ``VDD`` inside the
-block. You must run a TopMetal2 grid over each instance and connect it by vias
-to every TopMetal1 strap of both nets. The block routes signals on Metal1 to
+vertical TopMetal1 straps across the whole width, 2.2 um wide at a pitch of
+75.6 um for each net, with ``VDD`` and ``VSS`` 37.8 um apart. The SRAMs'
+``VDD!`` and ``VDDARRAY!`` are joined to ``VDD`` inside the block. You must
+run a TopMetal2 grid over each instance and connect it by vias to every
+TopMetal1 strap of both nets. The block routes signals on Metal1 to
 Metal5 and uses TopMetal1 for its grid, and TopMetal2 above it is yours.
 
 Static IR drop inside the block is signed off at 3% per rail (36 mV at the
@@ -73,7 +76,8 @@ the block's workload run. Drops in a hierarchy add, so this 3% is the block's
 share only. The drop in your TopMetal2 grid, bumps and package up to the
 block's pins must fit in your own budget on top of it. If your grid reaches
 only some of the straps, the block's own drop rises above what was signed
-off. ``make signoff`` writes the block's power and drop figures to
+off. The first whole sign-off measured 0.27% (3.3 mV) at 70.3 mW (run 8).
+``make signoff`` writes the block's power and drop figures to
 ``build/signoff/elblag_trig/report.json``.
 
 Clocks and port timing
@@ -136,13 +140,14 @@ pins reach the flip-flops directly.
 Scan
 ----
 
-The block has 8 scan chains on ``scan_in[7:0]`` and ``scan_out[7:0]``,
-balanced to within one flip-flop, with ``scan_en`` and ``scan_mode``. Shift
-runs at 25 MHz with the same tester clock on ``clk`` and ``ring_clk``, and
-lockup latches join the two clock trees where a chain crosses between them.
-Hold ``scan_en`` and ``scan_mode`` at 0 in functional mode. The ``scan_out``
-pins are tied low in the RTL and driven by the chains only in the delivered
-netlist. The chain lengths are measured at scan insertion, see runs.
+The block has 8 scan chains on ``scan_in[7:0]`` and ``scan_out[7:0]``, with
+``scan_en`` and ``scan_mode``. Five chains hold 500 flip-flops and three hold
+499, 3,997 in all (run 4). Shift runs at 25 MHz with the same tester clock on
+``clk`` and ``ring_clk``, and lockup latches join the two clock trees where a
+chain crosses between them. Every chain starts and ends on a ``clk``
+register. Hold ``scan_en`` and ``scan_mode`` at 0 in functional mode. The
+``scan_out`` pins are tied low in the RTL and driven by the chains only in
+the delivered netlist.
 
 Revisions
 ---------

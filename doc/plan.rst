@@ -10,7 +10,7 @@ corner (1.08 V, 125 C). The two late changes are configurations of the same
 level, ``elblag_trig_eco1`` and ``elblag_trig_eco2``, with the same limits.
 
 The block stays flat because the timing and carrier loops must be placed and
-timed as one, and about 32,000 cells with twelve macros is well within what
+timed as one, and about 38,800 cells with twelve macros is well within what
 the flow handles at one level. What you see at the ports and registers is
 given in the Elblag-TRIG interface specification, and the arithmetic of the
 trigger path in the Elblag-TRIG trigger path specification.
@@ -25,25 +25,25 @@ trigger path specification, section Advance and latency), and the capture
 controller places the trigger sample at n - 16 for an event reported with
 sample n. Loop latencies are counted in cycles at full rate.
 
-============================  ===============================================  ==========  =====
-Unit                          Function                                         Latency     Cells
-============================  ===============================================  ==========  =====
-``iq_slice``                  Input register, shift, saturation to 10 bits     2           300
-``rrc_filter``                Symmetric RRC filter, ``TAPS`` of 11, 13 or 15,  4           7,500
+============================  ===============================================  ==========  ========  ======
+Unit                          Function                                         Latency     Estimate  Run 1
+============================  ===============================================  ==========  ========  ======
+``iq_slice``                  Input register, shift, saturation to 10 bits     2           300       361
+``rrc_filter``                Symmetric RRC filter, ``TAPS`` of 11, 13 or 15,  4           7,500     10,873
                               signed 8-bit coefficients, both rails
-``farrow_interp``             Piecewise-parabolic Farrow interpolator          3           2,500
-``timing_loop``               Gardner detector, PI filter, NCO (mu, strobe)    loop 8      1,500
-``carrier_loop``              Rotator, table NCO, phase detector, PI filter    2, loop 7   3,200
-``sync_correlator``           32-symbol window, sync word and mask, grouped    7           8,000
+``farrow_interp``             Piecewise-parabolic Farrow interpolator          3           2,500     5,307
+``timing_loop``               Gardner detector, PI filter, NCO (mu, strobe)    loop 8      1,500     3,052
+``carrier_loop``              Rotator, table NCO, phase detector, PI filter    2, loop 7   3,200     4,624
+``sync_correlator``           32-symbol window, sync word and mask, grouped    7           8,000     6,933
                               sums, squared magnitude, crossing compare
-``capture_ctrl``              Pointers, qualification, drain, skid buffer,     2 to 4      2,500
+``capture_ctrl``              Pointers, qualification, drain, skid buffer,     2 to 4      2,500     3,213
                               trigger pulse and index
-``capture_buffer``            Twelve ``sram_2p_256x32``, write distribution,   2-cycle     600
+``capture_buffer``            Twelve ``sram_2p_256x32``, write distribution,   2-cycle     600       971
                               read multiplexer                                 read
-``ring_node``, ``ring_regs``  Ring node and register file on ``ring_clk``      2 per node  1,500
-``config_cdc``                Configuration and status transfers               handshake   800
-``raw_bus_pipe``              Two stages of the 128-bit raw bus and its valid  2           260
-============================  ===============================================  ==========  =====
+``ring_node``, ``ring_regs``  Ring node and register file on ``ring_clk``      2 per node  1,500     1,835
+``config_cdc``                Configuration and status transfers               handshake   800       752
+``raw_bus_pipe``              Two stages of the 128-bit raw bus and its valid  2           260       258
+============================  ===============================================  ==========  ========  ======
 
 The loop bounds are 12 cycles for the timing loop and 9 for the carrier loop.
 The estimates include each unit's own registers, about 3,400 flip-flops in
@@ -52,8 +52,17 @@ and ``TAPS`` is the parameter that moves it most. You synthesize the whole
 design at 13 taps first and then set ``TAPS`` within 11 to 15 to the value
 whose count comes nearest 32,000. Throughput does not depend on it. If the
 count is still off at 11 or 15 taps, the planned size is corrected, and the
-design is neither padded nor cut. The cell count by unit and the chosen
-``TAPS`` are measured at synthesis, see runs.
+design is neither padded nor cut.
+
+The last column is the count of run 1 in the runs table, the first whole
+synthesis at 13 taps, from a hierarchical mapping without the SRAMs. The flat
+netlist of that run has 40,092 cells and 4,107 flip-flops. ``TAPS`` is
+therefore 11, the allowed value nearest 32,000. At 11 taps the flat netlist
+has 38,763 cells besides the SRAMs and 3,997 flip-flops (run 4), still far
+above 32,000, so the planned size is corrected to about 38,800 cells. The
+trigger path units count 31,150 cells against the 23,000 estimated, which is
+most of the excess. The interpolator and the timing loop are about twice
+their estimates, and the filter and the carrier loop about 45% over.
 
 In the RTL, library cells are reached only through four wrappers: ``clock_gate``
 (sg13g2_slgcp_1, test enable on ``scan_en``), ``sync_cell`` (two-flop
@@ -145,8 +154,8 @@ Clocks, resets and modes
 ============  ==================  =========  =================================================
 Clock         ``func``            ``shift``  Sinks
 ============  ==================  =========  =================================================
-``clk``       7.142 ns (140 MHz)  40 ns      About 2,900 flip-flops and the 24 SRAM clock pins
-``ring_clk``  50 ns (20 MHz)      40 ns      About 500 flip-flops
+``clk``       7.142 ns (140 MHz)  40 ns      3,318 flip-flops and the 24 SRAM clock pins
+``ring_clk``  50 ns (20 MHz)      40 ns      679 flip-flops
 ============  ==================  =========  =================================================
 
 In ``func``, ``scan_en`` and ``scan_mode`` are 0 and the two clocks are
@@ -154,12 +163,29 @@ asynchronous. In ``shift`` both are 1, and the tester drives both clock ports
 from its one 25 MHz scan clock, so the clocks are related. Setup uncertainty
 is 0.21 ns and hold uncertainty 50 ps in both modes, with 5% OCV derates.
 
-Full scan has 8 chains, balanced to within one flip-flop and stitched by
-placement. That is about 425 flip-flops a chain, measured at scan insertion,
-see runs. Where a chain passes from one clock tree to the other
-it goes through a lockup latch (sg13g2_dllrq_1, RESET_B tied high). No chain
-ends on the first stage of a synchronizer. The scan ports stand in the RTL
-with ``scan_out`` tied low and are listed as inserted.
+The sink counts are those of run 5, on the placed design of run 4.
+
+Full scan has 8 chains, balanced to within one flip-flop. Every flip-flop is
+replaced by a scan flip-flop before the power grid, and the chains are
+stitched right after global placement along strips 100 um wide. Run 4 cut
+five chains of 500 and three of 499, which hold all 3,997 flip-flops. Where
+a chain passes from one clock tree to the other it goes through a lockup
+latch (sg13g2_dllrq_1, RESET_B tied high). The 679 ``ring_clk`` registers sit
+inside chains 0 and 1, each of which has two lockup latches, so every chain
+starts and ends on a ``clk`` register. No chain ends on the first stage of a
+synchronizer. The scan ports stand in the RTL with ``scan_out`` tied low, and
+each scan output is driven through a sg13g2_buf_2 once the chains are
+stitched.
+
+The clock trees keep the Liberty's fanout limit of 8 on every clock net,
+with leaves of at most 8 registers and a buffer every 100 um on the upper
+levels. After the tree of run 6, ``clk`` reaches its registers between 2.59
+and 3.60 ns at the slow corner (mean 2.91 ns) and ``ring_clk`` between 1.55
+and 2.00 ns. In ``shift`` the paths between the two trees are timed for hold,
+and run 8 failed them by up to 1.40 ns. The clock tree stage therefore
+delays the ``ring_clk`` tree at its root until its mean insertion delay is
+within 0.1 ns of the ``clk`` tree's at the slow corner, and repairs hold with
+the ``shift`` constraints as well. The result is measured at sign-off.
 
 Each domain has its own reset through its own ``reset_sync``. A reset of one
 domain alone is specified in the interface specification, section Clocks and
@@ -220,92 +246,138 @@ Placed area                                              1.748 mm2
 ===================================  ======  ==========  =========
 
 At 45% utilization the core needs 1.748 / 0.45 = 3.89 mm2, which at 2:1 is
-2,787 x 1,394 um. The core is 2,800 x 1,400 um (3.92 mm2, 44.6% planned), and
-the die is 2,840 x 1,420 um, with 20 um on the west and east and 10 um on the
-north and south for the pins. The outline joins the limits at RTL freeze,
-sized from the measured cell area. Utilization is measured at placement, see
-runs. Coordinates below are in the core.
+2,787 x 1,394 um. The first core was 2,800 x 1,400 um (3.92 mm2, 44.6%
+planned) in a die of 2,840 x 1,420 um.
+
+The placed design is larger than this estimate. On the first core, run 3
+measured 0.627 mm2 of cells after scan insertion, and the same rule (a fifth
+more for the clock tree, repair and hold buffers) gave 48.7%. Besides the
+larger cell count, scan flip-flops and tie cells add 0.09 mm2 to the area of
+synthesis. The core is sized again by the same rule:
+
+.. code-block:: text
+
+   (1.2 x 0.627 + 1.155) / 0.45 = 4.24 mm2 of core at 2:1
+   core  2,911.7 x 1,455.3 um  (6,066 sites by 385 rows)
+   die   2,952 x 1,476 um
+
+The die leaves about 20 um on the west and east and 10 um on the north and
+south for the pins.
+
+=================================  =============  =============  ======
+Figure                             2,800 x 1,400  2,912 x 1,455  Run
+=================================  =============  =============  ======
+Core (mm2)                         3.92           4.24
+Utilization, plan's formula        48.7%          45.1%          3, 4
+Utilization as placed              45.5%          42.1%          3, 4
+Utilization at sign-off                           44.8%          8
+=================================  =============  =============  ======
+
+The outline is fixed again at RTL freeze from the measured cell area, and the
+limits take it from there. Coordinates below are in the core.
 
 Regions
 ~~~~~~~
 
 The SRAMs stand in four rows of three, each row 3 x 702.83 + 2 x 20 =
-2,148.5 um long, from x = 500 to 2,648.5 um. That leaves a west strip of
-500 um and an east column of 2,800 - 2,648.5 = 151.5 um. The core height holds
-the four macro rows (4 x 136.97 = 548 um), an 8 um gap between the center rows
-and two logic bands of 422 um. Every macro faces its pin edge to a band, and
-no pin edge faces another macro. In R0 the
-pins are on the bottom edge and face south, and in MX they face north.
+2,148.5 um long from x = 500 um (499.7 to 2,648.3 um on the site grid). That
+leaves a west strip of 500 um and an east column of 2,911.7 - 2,648.3 =
+263 um. The south and north rows stand on the core edges. The center rows
+stand back to back around the middle, 8 um apart rounded up to whole cell
+rows, which gives 10.5 um. The two logic bands share the remaining
+1,455.3 - 4 x 136.97 - 10.5 = 897 um, 449 um in band A and 448 um in band B.
+Every macro faces its pin edge to a band, and no pin edge faces another
+macro. In R0 the pins are on the bottom edge and face south, and in MX they
+face north. The table gives the places of run 4's floorplan.
 
 ================  ================  ================  ==================================================
 Region            x (um)            y (um)            Contents
 ================  ================  ================  ==================================================
-North row         500 to 2,648.5    1,263 to 1,400    Three SRAMs, R0, pins south
-Band B            500 to 2,648.5    841 to 1,263      Interpolator and timing loop, carrier loop,
+North row         500 to 2,648      1,318 to 1,455    Three SRAMs, R0, pins south
+Band B            500 to 2,648      870 to 1,318      Interpolator and timing loop, carrier loop,
                                                       correlator (west to east), interface logic of
                                                       the six SRAMs facing it
-Center upper row  500 to 2,648.5    704 to 841        Three SRAMs, MX, pins north
-Center lower row  500 to 2,648.5    559 to 696        Three SRAMs, R0, pins south, back to back with
+Center upper row  500 to 2,648      733 to 870        Three SRAMs, MX, pins north
+Center lower row  500 to 2,648      586 to 723        Three SRAMs, R0, pins south, back to back with
                                                       the upper row
-Band A            500 to 2,648.5    137 to 559        Interface logic of the six SRAMs facing it,
+Band A            500 to 2,648      137 to 586        Interface logic of the six SRAMs facing it,
                                                       capture write distribution, room for ECOs
-South row         500 to 2,648.5    0 to 137          Three SRAMs, MX, pins north
-West strip        0 to 500          0 to 1,400        Input register and slice, RRC filter, ring node
+South row         500 to 2,648      0 to 137          Three SRAMs, MX, pins north
+West strip        0 to 500          0 to 1,455        Input register and slice, RRC filter, ring node
                                                       and registers, ``config_cdc``, raw bus corridor
-East column       2,648.5 to 2,800  0 to 1,400        ``capture_ctrl``, skid buffer, last read
+East column       2,648 to 2,912    0 to 1,455        ``capture_ctrl``, skid buffer, last read
                                                       multiplexer stage, ``m_cap`` and ``trig``
                                                       registers
 ================  ================  ================  ==================================================
 
-The two bands take 2 x 2,148.5 x 422 um (1.81 mm2), the west strip 0.70 mm2
-and the east column 0.21 mm2. That is 2.73 mm2 for 0.59 mm2 of cells, about
-22% on average, which leaves the wide adder trees of the filter and the
-correlator room for their wires. The 20 um gaps between macros and the 8 um
-gap between the center rows are blocked for placement. The west strip and the
-east column join the two bands at their ends, so nothing has to cross a macro
-row.
+The two bands take 2 x 2,148.5 x 448.5 um (1.93 mm2), the west strip
+0.73 mm2 and the east column 0.38 mm2. That is 3.04 mm2 for 0.63 mm2 of
+cells, about 21% on average, which leaves the wide adder trees of the filter
+and the correlator room for their wires. The 20 um gaps between macros and
+the gap between the center rows are blocked for placement, with a 10 um
+keep-out around every SRAM. The west strip and the east column join the two
+bands at their ends, so no net has to cross a macro row as long as each unit
+stays in its region.
 
 Metal1 to Metal4 are blocked over the SRAMs, and Metal5 runs horizontally, so
-no signal crosses a macro row from south to north. The raw bus therefore runs
-in a corridor at x = 190 to 440 um of the west strip. The first stage's
-registers sit at the south edge and the second stage's at the north edge,
-about 1,400 um apart, and the 129 wires cross the west-to-east datapath on
-Metal2 and Metal4. They need 129 x 0.42 = 54 um of Metal4 tracks, a fifth of
-the corridor, so the corridor also holds west-strip logic.
+a net from one side of a macro row to the other must run through a gap
+between macros or round a row end. No unit is fenced to its region yet. The
+placer of run 4 put the trigger path into the two bands, left most of the
+west strip empty, and placed stages of the filter, the loops and the
+correlator on both sides of the center rows. Their detours are the worst
+paths on the global routes (run 7) and most of the setup, slew and
+capacitance failures of the first sign-off (run 8). Each unit is to be
+fenced to its region, so that most pipeline stages stay on one side of the
+center rows and the crossings run through the west strip and the east
+column.
+
+The raw bus runs in a corridor at x = 190 to 436 um of the west strip, where
+no macro stands. The first stage's registers sit at the south edge and the
+second stage's at the north edge, about 1,455 um apart, and the 129 wires
+cross the west-to-east datapath on Metal2 and Metal4. They need
+129 x 0.48 = 62 um of Metal4 tracks, a quarter of the corridor, so the
+corridor also holds west-strip logic.
 
 Pins
 ~~~~
 
 The north and south pins are on Metal2 and the east and west pins on Metal3.
-On the south edge, 129 pins in the 250 um span allow a pitch of up to
-250 / 128 = 1.95 um. The largest multiple of the 0.42 um Metal2 track pitch
-below that is 1.68 um, so the bus takes 215 um centered in the span, and each
-``pt_out`` bit sits at the x of its ``pt_in`` bit. The west and east edges
-have room to spare and use a pitch of 4.8 um (ten Metal3 tracks).
+The floorplan puts the tracks of Metal1 to Metal5 on the cells' grid, 0.48 um
+across and 0.42 um up. On the south edge, 129 pins in the 250 um span allow a
+pitch of up to 250 / 128 = 1.95 um. The largest multiple of the 0.48 um
+vertical track pitch below that is 1.92 um, so the bus takes
+128 x 1.92 = 246 um from x = 190 um, and each ``pt_out`` bit sits at the x of
+its ``pt_in`` bit. The west and east edges have room to spare and use a pitch
+of 5.04 um (twelve Metal3 tracks).
 
 ======  ===========================================  ====  =======  ===================================
 Edge    Ports (pins)                                 Pins  Pitch    Placement
 ======  ===========================================  ====  =======  ===================================
-West    ``s_iq`` (33), ``clk``, ``rst_n``,           73    4.8 um   ``s_iq``, ``clk`` and ``rst_n`` at
+West    ``s_iq`` (33), ``clk``, ``rst_n``,           73    5.04 um  ``s_iq``, ``clk`` and ``rst_n`` at
         ``ring_clk``, ``ring_rst_n``, ``ring_in``                   mid-height, ring above, scan below
         (9), ``ring_out`` (9), scan (18)
-East    ``m_cap`` (36), ``trig`` (33)                69    4.8 um   Mid-height
-South   ``pt_in`` (129)                              129   1.68 um  x = 190 to 440 um
-North   ``pt_out`` (129)                             129   1.68 um  Same span
+East    ``m_cap`` (36), ``trig`` (33)                69    5.04 um  Mid-height
+South   ``pt_in`` (129)                              129   1.92 um  x = 190 to 436 um
+North   ``pt_out`` (129)                             129   1.92 um  Same span
 ======  ===========================================  ====  =======  ===================================
 
 Power grid
 ~~~~~~~~~~
 
 Signals route on Metal1 to Metal5. The block grid has Metal1 followpins on
-every row, TopMetal1 straps running vertically (2.2 um wide, 75.6 um pitch)
-and Metal5 straps running horizontally over the macro rows. In the logic
-regions the followpins connect to TopMetal1 by via stacks, which keeps Metal5
-there for signals. Over each macro row four VDD and VSS pairs of Metal5
-(2.2 um) cross the SRAMs' Metal4 supply pins and connect to them, VDD! and
-VDDARRAY! to VDD and VSS! to VSS, and the TopMetal1 straps cross the Metal5
-straps. The block's supply pins are its TopMetal1 straps, and TopMetal2 is
-left to the chip.
+every row, joined by via stacks straight to vertical TopMetal1 straps
+(2.2 um wide at a pitch of 75.6 um for each net, VDD and VSS 37.8 um apart).
+Over the SRAMs, horizontal Metal5 straps (3 um wide, a VDD and VSS pair every
+30 um) cross the macros' Metal4 supply pins and connect to them, VDD! and
+VDDARRAY! to VDD and VSS! to VSS, and the TopMetal1 straps cross them. Run 5
+found a via of this grid on every Metal4 supply stripe of every SRAM. The
+block's supply pins are its TopMetal1 straps, and TopMetal2 is left to the
+chip.
+
+Metal5 straps stand only over the SRAM rows. The first grid ran them across
+the whole core, and pdngen could not join the Metal1 rails under them to
+TopMetal1 (PDN-0179, run 2). Outside the SRAM rows Metal5 is left to the
+long east-west signals.
 
 Static IR drop is at most 3% per rail (36 mV at the typical 1.20 V). In a
 hierarchy the drops of the levels add, so the limit has to be shared out. The
@@ -313,7 +385,8 @@ hierarchy the drops of the levels add, so the limit has to be shared out. The
 rails and SRAM pins, with every TopMetal1 pin fed as a source at the power of
 the workload run. The chip's TopMetal2 grid, bumps and package lie above the
 pins and add their own drop, which the chip's budget must hold on top of
-these 3%. The drop is measured at sign-off, see runs.
+these 3%. The first whole sign-off measured 0.27% (3.3 mV) at 70.3 mW
+(run 8).
 
 Timing budgets
 --------------
@@ -329,7 +402,7 @@ Path                                                       Budget at the slow co
 Register to ``m_cap`` pins, ``m_cap_tready`` to enables    7.142 - 3.6 - 0.21 = 3.33 ns
 Register to ``trig`` pins                                  7.142 - 3.9 - 0.21 = 3.03 ns
 ``pt_in`` pins to stage 1, stage 2 to ``pt_out`` pins      7.142 - 3.2 - 0.21 = 3.73 ns
-Raw bus stage 1 to stage 2, about 1,400 um                 One period, 6.93 ns
+Raw bus stage 1 to stage 2, about 1,455 um                 One period, 6.93 ns
 SRAM B_CLK to read register, multicycle 2                  2 x 7.142 - 0.21 - 5.51 = 8.56 ns
 Ring ports                                                 50 - 25 - 0.21 = 24.8 ns
 Crossings                                                  One destination period
@@ -341,8 +414,16 @@ the registered copy.
 
 The first placed design, with scan flip-flops, clock gates, OCV and
 uncertainty, must reach a WNS no worse than -0.36 ns (5% of the period)
-before the flow goes on to the clock tree. Long paths found there are fixed
-in the RTL. The placed WNS is measured at placement, see runs.
+before the flow goes on to the clock tree. Run 4 reached -0.045 ns (TNS
+-0.170 ns, 7 failing endpoints) with no change to the RTL, because the detail
+stage repairs setup before legalization. Without that repair the carrier
+loop's rotator paths failed by up to 0.501 ns on the first core (run 3).
+
+Timing on the routed design is measured at sign-off. The first whole
+sign-off (run 8) still fails setup by 1.888 ns in ``func`` and hold by
+1.400 ns in ``shift`` at the slow corner, and the port registers spread by
+0.80 ns against a limit of 0.5 ns. The setup misses are mostly the nets
+across the center SRAM rows described under Regions.
 
 ECO 1 lands in the carrier loop stage that forms ``proportional_term`` and
 ``integral_term`` from the products (the trigger path specification, section
@@ -352,14 +433,40 @@ with a fast structure and over 2 ns as a ripple. The loop can take no extra
 stage and the clock tree will be frozen, so in the base revision that stage
 keeps at least 2.5 ns of setup slack at the slow corner, and band B keeps
 room for about 150 cells beside it. The ECO 1 patch is synthesized against
-the base before the netlist freezes to confirm its size. The stage's slack is
-measured at placement, see runs.
+the base before the netlist freezes to confirm its size.
 
-The SRAM inputs need up to 1.0 ns of hold at the slow corner and 0.4 ns at
-the fast corner, on 52 inputs of each macro. Either the macros are clocked
-ahead of their launching registers or delay cells are placed on those inputs.
-The choice is made at the clock tree from measurements and kept in its run
-record.
+=================================================  ==========  =================
+Stage slack at the slow corner                     Slack (ns)  Run
+=================================================  ==========  =================
+Base, synthesis                                    5.0         ECO 1 sizing
+ECO 1, synthesis                                   2.9         ECO 1 sizing
+Base at placement, into ``proportional_term``      3.59        4
+Base at placement, into ``integral_term``          4.18        4
+=================================================  ==========  =================
+
+The rounding takes 2.1 ns of the stage at synthesis. The base keeps the
+reserve at synthesis and at placement, and the routed figure is measured at
+sign-off of the base.
+
+The SRAM's Liberty asks for up to 0.99 ns of hold on its inputs at the slow
+corner and 0.45 ns at the fast corner, on 52 inputs of each macro, against
+register clock-to-output times of about 0.3 and 0.2 ns. Either the macros are
+clocked ahead of their launching registers or delay cells are placed on those
+inputs. Run 6 built both on the same placed design. A tree of their own put
+the SRAM clocks 0.8 ns ahead at the slow corner but only 0.07 ns at the fast
+corner, because its two long wires do not speed up with the cells. The fast
+corner still needed delay cells, and the early clock saved only 256 cells.
+The SRAM clock pins therefore stay in the balanced tree, and hold repair puts
+delay cells on their inputs at both corners.
+
+=============================================  ===============  ===============
+Run 6, placement parasitics                    Early clock      Delay cells
+=============================================  ===============  ===============
+Input hold before repair, slow / fast (ns)     +0.320 / -0.246  -0.901 / -0.617
+Cells added by hold repair                     756              1,013
+Setup slack after the stage, slow (ns)         +0.067           +0.066
+Hold slack after the stage, slow / fast (ns)   +0.119 / +0.024  +0.056 / +0.037
+=============================================  ===============  ===============
 
 Late changes
 ------------
@@ -371,14 +478,19 @@ stepping.
 
 ECO 1 makes the carrier loop filter's proportional and integral terms round
 to nearest instead of truncating, which removes a small static phase offset.
-It is about 60 gates. The base provides the slack reserve and the placement
-room described above.
+The ECO 1 sizing run puts it at 73 cells in the fan-in cone of the 28 term
+registers. A copy of the whole cone would place 267 cells, over the 150 that
+an ECO may add or move, so the ECO 1 script keeps the base shifter and
+inserts only the round-bit selection and the increment behind it. The base
+provides the slack reserve and the placement room described above.
 
 ECO 2 adds a sticky overrun flag at ``STATUS`` bit 2, set when a trigger
 qualifies while a post-trigger record is still being written and cleared by
 writing 1 to it. In the base such a trigger is dropped and bit 2 reads 0. The
 base provides the reserved bit, the synchronized clear, the status transfer,
-and the qualified-trigger and record-busy signals in ``capture_ctrl``.
+and the qualified-trigger and record-busy signals in ``capture_ctrl``. The
+ECO 1 sizing run counts three new flip-flops for ECO 2 (``overrun_flag`` and
+bit 66 of the two status transfer registers) and about nine cells in all.
 
 Each ECO is a script on the routed database of the revision before it. SRAM
 placement, the clock tree and the ports stay frozen, and each ECO adds or

@@ -39,7 +39,7 @@ Core (um2)                         3,915,856              4,237,368
 Utilization, plan's formula        48.7%                  45.1%
 Utilization as placed              45.5%                  42.1%
 WNS / TNS at global placement      -0.372 / -5.725 ns     -0.126 / -0.857 ns
-WNS / TNS after detailed placement -0.501 / -8.111 ns     -0.045 / -0.170 ns
+WNS / TNS at detailed placement    -0.501 / -8.111 ns     -0.045 / -0.170 ns
 =================================  =====================  =====================
 
 The run on the larger core also repaired setup before legalization (run 4),
