@@ -28,7 +28,7 @@ DR2   With pre 2,000 and post 100, a second     serious    The controller is bus
       long stall does the same to the record               and holds instead and sets
       in progress.                                         ``WRITER_HELD``.
 DR3   With input every other cycle, pre 100     serious    The drain starts once the last            ``gapped``, ``workload`` (one
-      and post 1,000, a drain started at                   post-trigger sample is stored. The        beat per cycle) and ``config``
+      and post 1,000, a drain started at                   post-trigger sample is stored. The        beat per cycle) and ``busy``  
       qualification catches the writer after               lengths are limited at acceptance by      runs (lengths at the limits
       about 280 beats and then gives one beat              PRE_MAX and SUM_MAX, derived in the       and above)
       in two cycles. With pre near 3,072 the               implementation plan.

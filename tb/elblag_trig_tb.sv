@@ -1350,7 +1350,7 @@ module elblag_trig_tb;
     end
   endtask
 
-  // Sequencing helpers
+  // Sequencing
   task automatic wait_cycles(input int count);
     repeat (count) @(main_tick);
   endtask
