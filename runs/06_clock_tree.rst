@@ -66,7 +66,7 @@ SRAM input hold after the tree, fast (ns)   -0.246          -0.617
 Cells added by hold repair                  756             1,013
 Cells added by all repair in the stage      776             1,032
 Setup slack after the stage, slow (ns)      +0.067          +0.066
-Hold slack after the stage, slow / fast     +0.119 / +0.024 +0.056 / +0.037
+Hold slack after the stage, slow / fast     0.119 / 0.024   0.056 / 0.037
 Cell and SRAM area (um2)                    1,866,091       1,873,482
 ==========================================  ==============  ==============
 

@@ -16,11 +16,30 @@ Run                         Commit    Stage        WNS (ns)  TNS (ns)  Hold     
 `2 <02_grid.rst>`_          none      grid         --        --        --        --        --     --
 `3 <03_outline.rst>`_       none      detail       -0.501    -8.111    -0.333    0.098     --     1,795,160
 `4 <04_placement.rst>`_     none      detail       -0.045    -0.170    -0.456    0.100     --     1,796,849
+`6 <06_clock_tree.rst>`_     none      cts          +0.066    0.000     +0.037    --        --     1,873,482
+`7 <07_global_route.rst>`_   none      global       -0.149    -0.453    -0.346    0         --     --
+`8 <08_first_signoff.rst>`_  none      signoff      -1.888    -10.010   -1.400    0         0      1,898,704
+`9 <09_second_signoff.rst>`_ none      signoff      -1.181    -3.691    -0.174    0         0      1,902,059
 ==========================  ========  ===========  ========  ========  ========  ========  =====  ============
 
 Run 1 gives the cells of synthesis alone, without the SRAMs. Run 2 stopped in
-the power grid. No run has been routed, so there is no DRC count yet. The
-checks of the flow are recorded in `05_flow_checks.rst <05_flow_checks.rst>`_.
+the power grid. The checks of the flow are recorded in
+`05_flow_checks.rst <05_flow_checks.rst>`_.
+
+From run 6 on the clocks are propagated and hold is repaired, so Hold is a
+result: the worst hold slack of any corner and mode. Run 6 is timed on
+placement parasitics, run 7 on the global routes (its overflow is that of
+global routing), and runs 8 and 9 by the sign-off command on extracted
+parasitics, with max RC at the slow corner and min RC at the fast one. DRC
+is the kit's KLayout deck at sign-off, with its extra rules in run 8 only.
+Runs 6 to 9 were made on flow scripts not yet committed, on top of commit
+8fa7256.
+
+The routed design of run 9, with the SRAM rows, the Metal5 wires over the
+centre rows and the TopMetal1 supply straps:
+
+.. image:: img/routed.png
+   :width: 720
 
 The placed design of run 4:
 
@@ -43,3 +62,23 @@ detail     80
 
 The flow checks of ``make ci-flow`` take about 3 minutes more, and
 sign-off's early run about 45 s.
+
+Stage times of run 9 after placement. The stages up to detailed routing
+shared the machine with the first sign-off run and were held to 4 cores,
+and the first pass routed in 1,743 s on 8:
+
+=============  ========
+Stage          Time (s)
+=============  ========
+cts            262
+cts_shift      47
+global_route   769
+route          2,789
+extract        26
+postroute      1,011
+finish         166
+views          298
+=============  ========
+
+The whole sign-off run took 81 minutes in run 8, 80 of them in DRC with the
+extra rules, and 18 minutes in run 9 without them.
