@@ -14,10 +14,10 @@ Deliverables
 
 Two revisions are delivered, the base and the ECO revision. Both keep the
 cell and module name ``elblag_trig``, so you take one revision's folder as a
-whole. ``make views`` writes the base views to ``build/views/elblag_trig/``
-and the ECO revision's to ``build/views/elblag_trig_eco2/``, with these files
-in each (CORNER is ``slow``, ``typ`` or ``fast``, MODE is ``func`` or
-``shift``):
+whole. ``make views`` writes the base views to ``build/views/elblag_trig/``.
+The ECO revision's views will go to ``build/views/elblag_trig_eco2/`` from the
+ECO flow, which is not written yet. Each folder holds these files (CORNER is
+``slow``, ``typ`` or ``fast``, MODE is ``func`` or ``shift``):
 
 ============================  ============================================================
 File                          Content
@@ -32,7 +32,9 @@ File                          Content
 ============================  ============================================================
 
 The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast
-(1.32 V, -40 C). For flat timing at the chip, read the netlist, link the SRAM
+(1.32 V, -40 C). The kit's extraction rules have one RC model, so the three
+SPEF files hold the same nominal parasitics; sign-off itself times the slow
+corner with maximum and the fast corner with minimum RC. For flat timing at the chip, read the netlist, link the SRAM
 views from the kit and read each SPEF with ``-path`` set to the instance.
 
 Outline and pins
