@@ -42,9 +42,10 @@ targets).
 ## Targets and results
 
 Figures come from the runs named in the last column, recorded in
-`runs/README.rst`; runs 8 and 9 were made on the working tree of commit
-c1ffe2e, and the bench, coverage and mutant figures from CI's run on commit
-c1ffe2e.
+`runs/README.rst`. Runs 6 to 9 were made with flow scripts that were not yet
+committed, on top of commit 8fa7256; the scripts as run are in commits
+c1ffe2e and d3cbb9c. The bench, coverage and mutant figures come from a CI
+run on commit c1ffe2e.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
