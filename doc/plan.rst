@@ -78,6 +78,16 @@ The wrapper ties A_DLY and B_DLY to 1, A_BM to all ones, and the BIST enables,
 the BIST inputs, A_REN, B_WEN, B_DIN and B_BM to 0. That leaves 52 timed
 inputs on each macro.
 
+Each wrapper registers its own write port beside its macro: the write
+enable, and the address and data behind a clock gate that opens only when
+that bank is written. The first routed design had one write address and data
+register for all twelve banks, which drove the write bus across the die and
+round the center rows; with the delay cells that the macros' input hold
+needs behind it, that bus was the worst setup path (run 9). The copies cost
+440 flip-flops and 11 clock gates more, and each bank's hold delay cells now
+sit between its own register and its macro. The read address stays one
+register, whose paths to the macros had slack in run 9.
+
 Buffer position p (0 to 3071) is word p div 12 of bank p mod 12, so
 consecutive positions fall in consecutive banks and a record drained in order
 visits each bank once in 12 cycles. The macro's clock-to-output is 5.25 ns at

@@ -25,32 +25,15 @@ module capture_buffer (
   localparam int BANKS = 12;
   localparam int BAND_BANKS = 6;
 
-  // Distribute writes to the banks
-  logic [BANKS-1:0] write_enable_q;
-  logic [7:0]       write_address_q;
-  logic [31:0]      write_data_q;
-  logic             write_clk;
+  // Select the bank to write. Each bank registers its own write port beside
+  // its macro, so that no register drives the write bus of all twelve banks
+  // across the die.
+  logic [BANKS-1:0] write_select;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      write_enable_q <= '0;
-    end else begin
-      for (int bank = 0; bank < BANKS; bank++) begin
-        write_enable_q[bank] <= write_commit && (write_bank == 4'(bank));
-      end
+  always_comb begin
+    for (int bank = 0; bank < BANKS; bank++) begin
+      write_select[bank] = write_commit && (write_bank == 4'(bank));
     end
-  end
-
-  clock_gate u_write_gate (
-    .clk(clk),
-    .enable(write_commit),
-    .test_enable(scan_en),
-    .gated_clk(write_clk)
-  );
-
-  always_ff @(posedge write_clk) begin
-    write_address_q <= write_word;
-    write_data_q <= write_data;
   end
 
   // Register read requests at the macros
@@ -79,9 +62,11 @@ module capture_buffer (
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
     sram_2p_256x32 u_sram (
       .clk(clk),
-      .write_enable(write_enable_q[bank]),
-      .write_address(write_address_q),
-      .write_data(write_data_q),
+      .rst_n(rst_n),
+      .scan_en(scan_en),
+      .write_select(write_select[bank]),
+      .write_address(write_word),
+      .write_data(write_data),
       .read_enable(read_enable_q[bank]),
       .read_address(read_address_q),
       .read_data(bank_data[bank])
