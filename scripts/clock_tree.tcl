@@ -69,10 +69,12 @@ if {$::env(CLOCK_TREE_STRUCTURE)} {
       set loads 0
       foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
-        incr loads
         set inst [$iterm getInst]
         set master [[$inst getMaster] getName]
         set pin [[$iterm getMTerm] getName]
+        # An antenna diode on a clock net is neither a sink nor a load
+        if {[regexp {^sg13g2_antenna} $master]} continue
+        incr loads
         if {[regexp {^sg13g2_(buf|inv|dlygate)} $master]} {
           incr buffers
           set output [$inst findITerm X]
