@@ -78,7 +78,7 @@ $(call stage_odb,grid): $(FLOW_DIR)/grid/inputs.sha
 	$(call run_stage,grid,$(OPENROAD) flow/grid.tcl)
 
 # Global placement and scan chains
-$(FLOW_DIR)/place/inputs.sha: $(call stage_odb,grid) flow/place.tcl flow/stitch.tcl flow/settings/place.tcl flow/settings/scan.tcl $(FLOW_COMMON) FORCE
+$(FLOW_DIR)/place/inputs.sha: $(call stage_odb,grid) flow/place.tcl flow/fences.tcl flow/stitch.tcl flow/settings/place.tcl flow/settings/scan.tcl $(FLOW_COMMON) FORCE
 	$(stamp)
 
 $(call stage_odb,place): $(FLOW_DIR)/place/inputs.sha

@@ -20,6 +20,10 @@ foreach lib $fast_libs {
 }
 read_db $stage/func.odb
 read_sdc $sdc_shift
+set_clock_uncertainty -hold [expr {0.05 + $shift_crossing_hold_margin}] \
+  -from [get_clocks ring_clk] -to [get_clocks clk]
+set_clock_uncertainty -hold [expr {0.05 + $shift_crossing_hold_margin}] \
+  -from [get_clocks clk] -to [get_clocks ring_clk]
 source $platform/setRC.tcl
 set_dont_use $dont_use
 set_routing_layers -signal $route_min_layer-$route_max_layer

@@ -5,6 +5,15 @@ read_stage place
 set_routing_layers -signal $route_min_layer-$route_max_layer
 set_max_fanout $max_fanout [current_design]
 
+# Buffer the inputs at their pins, so that no input port drives logic
+# directly. buffer_ports leaves out scan_mode, which the constraints hold by
+# case analysis, so that input takes its buffer by insert_buffer.
+buffer_ports -inputs -buffer_cell $port_buffer_cell
+foreach port $port_buffer_extra {
+  insert_buffer -buffer_cell $port_buffer_cell -net $port \
+    -buffer_name input_$port -net_name ${port}_buffered
+}
+
 # Repair slew, capacitance and fanout on the placed wires
 estimate_parasitics -placement
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
@@ -13,8 +22,16 @@ repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin
 global_connect
 
-# Legalize
+# Legalize, then repair setup again on the legal places and legalize the
+# few cells that move. Legalization spread the fenced bands and took the
+# worst slack from -0.03 ns back to -0.42 ns; a second round brought it to
+# -0.07 ns and a third to -0.05 ns (run 11).
 detailed_placement -max_displacement $max_displacement
+for {set round 1} {$round <= $setup_rounds} {incr round} {
+  estimate_parasitics -placement
+  repair_timing -setup -setup_margin $setup_margin
+  detailed_placement -max_displacement $max_displacement
+}
 optimize_mirroring
 check_placement -verbose
 

@@ -5,6 +5,10 @@ source flow/settings/scan.tcl
 read_stage grid
 set_routing_layers -signal $route_min_layer-$route_max_layer
 
+# Fence the units to their regions
+source flow/fences.tcl
+create_fences
+
 # Place the cells
 set options [list -density $place_density -pad_left $place_padding -pad_right $place_padding]
 if {$place_timing_driven} {
@@ -16,6 +20,7 @@ if {$place_routability_driven} {
 global_placement {*}$options
 file mkdir $out/place
 write_db $out/place/global.odb
+remove_fences
 
 # Stitch the scan chains by location
 source flow/stitch.tcl

@@ -35,8 +35,10 @@ opt_clean -purge
 tee -q -o $out/units.rpt stat -liberty $cell_lib
 design -load elaborated
 
-# Map the flat design
-synth -top $design -flatten -run :fine
+# Map each unit on its own and flatten at the end, so that every cell keeps
+# its instance path, which the placement fences select by. Mapped flat, only
+# the registers kept their paths (run 11).
+synth -top $design -run :fine
 synth -top $design -noabc -run fine: -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 chformal -remove
 opt -purge
@@ -67,6 +69,12 @@ abc -script flow/synth.abc -liberty $cell_lib -constr $constraints -D $abc_perio
 splitnets
 opt_clean -purge
 hilomap -singleton -hicell {*}$tie_high -locell {*}$tie_low
+
+# Give the cells public names inside their unit, then flatten, which puts
+# the instance path in front of each name. Nothing is merged after this.
+autoname
+flatten
+opt_clean -purge
 insbuf -buf {*}$pass_buffer
 
 # Check and write the netlist

@@ -86,12 +86,12 @@ reason = "handshake requests and acknowledges between clk and ring_clk, each thr
 [[crossing]]
 scheme = "qualified"
 from = ["u_config_cdc.config_transfer"]
-reason = "the ring side holds config_transfer from request to acknowledge, and the main side copies it into config_active (the cfg_* registers) through u_config_active_gate, enabled by the synchronized request"
+reason = "the ring side holds config_transfer from request to acknowledge, and the main side copies it into config_active through u_config_active_gate, enabled by the synchronized request"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_config_cdc.status_transfer"]
-reason = "the main side holds status_transfer from request to acknowledge, and the ring side copies it into status_copy (the ring_status registers) through u_status_copy_gate, enabled by the synchronized request"
+reason = "the main side holds status_transfer from request to acknowledge, and the ring side copies it into status_copy through u_status_copy_gate, enabled by the synchronized request"
 
 [[crossing]]
 scheme = "reset"

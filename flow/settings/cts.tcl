@@ -26,3 +26,9 @@ set sram_clock_pins {A_CLK B_CLK}
 set cts_setup_margin 0.05
 set cts_hold_margin 0.05
 set cts_max_buffer_percent 20
+
+# Extra hold margin for the paths between the two trees in scan shift. The
+# routed trees moved apart by up to 0.2 ns at the fast corner after this
+# stage (run 9), so these paths are repaired with that much more margin. It
+# is a flow margin only: sign-off times them with the shift constraints.
+set shift_crossing_hold_margin 0.25
