@@ -48,18 +48,35 @@ if {$overflow} {
 # or a row end, which the placement estimates do not see.
 estimate_parasitics -global_routing
 report_corners "routed"
+
+# Each repair is legalized and the design routed again in full, and the
+# stage stops if that route overflows. On the fenced design the incremental
+# router spent over an hour in maze routing after the timing repair (run 11),
+# where a full route takes about 2 minutes.
+proc route_again {label} {
+  global max_displacement grt_congestion_iterations stage
+  detailed_placement -max_displacement $max_displacement
+  global_connect
+  set report $stage/congestion_$label.rpt
+  file delete -force $report
+  global_route -congestion_iterations $grt_congestion_iterations -congestion_report_file $report \
+    -allow_congestion
+  set overflow 0
+  if {[file exists $report]} {
+    set overflow [llength [regexp -all -inline -line {^violation type} [exec cat $report]]]
+  }
+  puts "global_route: $overflow congestion markers after the $label repair"
+  if {$overflow} {
+    error "global_route: overflows after the $label repair, see $report"
+  }
+}
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-global_route -start_incremental
-detailed_placement -max_displacement $max_displacement
-global_route -end_incremental
+route_again design
 estimate_parasitics -global_routing
 report_corners "design repair"
 repair_timing -setup -hold -setup_margin $grt_setup_margin -hold_margin $grt_hold_margin \
   -max_buffer_percent $grt_max_buffer_percent
-global_route -start_incremental
-detailed_placement -max_displacement $max_displacement
-global_route -end_incremental
-global_connect
+route_again timing
 
 # Report timing on the repaired routes
 estimate_parasitics -global_routing
