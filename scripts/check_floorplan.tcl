@@ -31,9 +31,14 @@ if {abs($aspect - 2.0) > 0.05} {
   fail [format "core aspect %.2f, not 2:1" $aspect]
 }
 
-# Utilization by the plan's formula: cells with a fifth added for the clock
-# tree, repair and hold buffers, plus the SRAMs, over the core
+# Utilization by the plan's formula: the cells of synthesis and scan
+# insertion with a fifth added for the clock tree, repair and hold buffers,
+# plus the SRAMs, over the core. The buffers that timing-driven placement
+# keeps (named placeN) are repair buffers, which the fifth stands for, so the
+# formula leaves them out. Utilization as placed counts every cell. Both are
+# held to about 45%.
 set cell_area 0.0
+set placement_buffer_area 0.0
 set macro_area 0.0
 set macros {}
 foreach inst [$block getInsts] {
@@ -44,15 +49,23 @@ foreach inst [$block getInsts] {
     lappend macros $inst
   } elseif {[$master getType] ni {CORE_SPACER CORE_WELLTAP}} {
     set cell_area [expr {$cell_area + $area}]
+    if {[regexp {^place\d+$} [$inst getName]] && [string match sg13g2_buf_* [$master getName]]} {
+      set placement_buffer_area [expr {$placement_buffer_area + $area}]
+    }
   }
 }
 set core_area [expr {$core_width * $core_height}]
-set utilization [expr {100.0 * (1.2 * $cell_area + $macro_area) / $core_area}]
-puts [format "check_floorplan: cells %.0f um2, SRAMs %.0f um2, core %.0f um2" $cell_area $macro_area $core_area]
-puts [format "check_floorplan: utilization %.1f%% by the plan's formula, %.1f%% as placed" $utilization \
-  [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
+set netlist_area [expr {$cell_area - $placement_buffer_area}]
+set utilization [expr {100.0 * (1.2 * $netlist_area + $macro_area) / $core_area}]
+set placed [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+puts [format "check_floorplan: cells %.0f um2, of which %.0f um2 of placement buffers, SRAMs %.0f um2, core %.0f um2" \
+  $cell_area $placement_buffer_area $macro_area $core_area]
+puts [format "check_floorplan: utilization %.1f%% by the plan's formula, %.1f%% as placed" $utilization $placed]
 if {$utilization < 42.0 || $utilization > 48.0} {
-  fail [format "utilization %.1f%% is not about 45%%" $utilization]
+  fail [format "utilization %.1f%% by the plan's formula is not about 45%%" $utilization]
+}
+if {$placed < 42.0 || $placed > 48.0} {
+  fail [format "utilization %.1f%% as placed is not about 45%%" $placed]
 }
 
 # SRAMs: twelve, in four rows of three, each pin edge facing a logic band
