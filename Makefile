@@ -18,7 +18,7 @@ FLOW_COMMON := flow/settings.tcl flow/load.tcl constraints/func.sdc
 SYNTH_V := $(FLOW_DIR)/synth/$(DESIGN).synth.v
 stage_odb = $(FLOW_DIR)/$(1)/$(DESIGN).odb
 
-.PHONY: synth floorplan scan grid place detail image ci-flow early check-flow check-floorplan test-check-floorplan clean FORCE
+.PHONY: synth floorplan scan grid place detail image unit-map ci-flow early check-flow check-floorplan test-check-floorplan clean FORCE
 
 synth: $(SYNTH_V)
 floorplan: $(call stage_odb,floorplan)
@@ -172,6 +172,13 @@ signoff: $(FINAL_GDS) views
 # Picture of the placed design
 image: $(call stage_odb,detail)
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/image.tcl 2>&1 | grep "^image"
+
+# Map of the cells coloured by unit, of the detail stage or of UNIT_MAP_STAGE
+UNIT_MAP_STAGE ?= detail
+
+unit-map: $(call stage_odb,$(UNIT_MAP_STAGE))
+	UNIT_MAP_STAGE=$(UNIT_MAP_STAGE) $(OPENROAD) flow/unit_map.tcl 2>&1 | grep "^unit_map"
+	python3 flow/unit_map.py $(FLOW_DIR)/$(UNIT_MAP_STAGE)/instances.txt $(FLOW_DIR)/$(UNIT_MAP_STAGE)/units.png
 
 # Checks of the placed design for CI
 CHECKS := $(FLOW_DIR)/checks

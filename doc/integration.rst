@@ -42,10 +42,11 @@ Outline and pins
 
 The die is 2,952 x 1,476 um, with the long edges north and south, around a
 core of 2,911.7 x 1,455.3 um. It was sized from the cell area that run 3 in
-the runs table measured. The LEF from ``make views`` is the reference, since
-the outline is fixed again at RTL freeze from the measured cell area. Every
-port has a register next to its pin except ``m_cap_tready``, which drives 35
-register enables.
+the runs table measured. The LEF from ``make views`` is the reference. At RTL
+freeze the measured cell area gave 45.8% by the plan's formula on this core,
+so the outline stands. Every input enters through an sg13g2_buf_2 at its
+pin, and every port has a register next to its pin except ``m_cap_tready``,
+which drives 35 register enables.
 
 ======  ==========================================================  =======  ========
 Edge    Ports                                                       Layer    Pitch

@@ -283,8 +283,10 @@ Utilization as placed              45.5%          42.1%          3, 4
 Utilization at sign-off                           44.8%          8
 =================================  =============  =============  ======
 
-The outline is fixed again at RTL freeze from the measured cell area, and the
-limits take it from there. Coordinates below are in the core.
+At RTL freeze (commit 1d0747b) the cells of synthesis and scan insertion
+measure 0.655 mm2, mapped by unit (run 11). By the formula that gives
+(1.2 x 0.655 + 1.155) / 4.237 = 45.8% on the present core, within a point of
+the target, so the outline stands, and the limits take it from there. Coordinates below are in the core.
 
 Regions
 ~~~~~~~
@@ -298,20 +300,21 @@ rows, which gives 10.5 um. The two logic bands share the remaining
 1,455.3 - 4 x 136.97 - 10.5 = 897 um, 449 um in band A and 448 um in band B.
 Every macro faces its pin edge to a band, and no pin edge faces another
 macro. In R0 the pins are on the bottom edge and face south, and in MX they
-face north. The table gives the places of run 4's floorplan.
+face north. The table gives the places of run 4's floorplan, and the units
+that the fences of run 11 put in each region.
 
 ================  ================  ================  ==================================================
 Region            x (um)            y (um)            Contents
 ================  ================  ================  ==================================================
 North row         500 to 2,648      1,318 to 1,455    Three SRAMs, R0, pins south
 Band B            500 to 2,648      870 to 1,318      Interpolator and timing loop, carrier loop,
-                                                      correlator (west to east), interface logic of
-                                                      the six SRAMs facing it
+                                                      correlator, write ports of the six SRAMs
+                                                      facing it, their configuration bits
 Center upper row  500 to 2,648      733 to 870        Three SRAMs, MX, pins north
 Center lower row  500 to 2,648      586 to 723        Three SRAMs, R0, pins south, back to back with
                                                       the upper row
-Band A            500 to 2,648      137 to 586        Interface logic of the six SRAMs facing it,
-                                                      capture write distribution, room for ECOs
+Band A            500 to 2,648      137 to 586        Write ports of the six SRAMs facing it, room
+                                                      for ECOs
 South row         500 to 2,648      0 to 137          Three SRAMs, MX, pins north
 West strip        0 to 500          0 to 1,455        Input register and slice, RRC filter, ring node
                                                       and registers, ``config_cdc``, raw bus corridor
@@ -331,15 +334,33 @@ stays in its region.
 
 Metal1 to Metal4 are blocked over the SRAMs, and Metal5 runs horizontally, so
 a net from one side of a macro row to the other must run through a gap
-between macros or round a row end. No unit is fenced to its region yet. The
-placer of run 4 put the trigger path into the two bands, left most of the
-west strip empty, and placed stages of the filter, the loops and the
-correlator on both sides of the center rows. Their detours are the worst
-paths on the global routes (run 7) and most of the setup, slew and
-capacitance failures of the first sign-off (run 8). Each unit is to be
-fenced to its region, so that most pipeline stages stay on one side of the
-center rows and the crossings run through the west strip and the east
-column.
+between macros or round a row end. Unfenced, the placer of run 4 put the
+trigger path into the two bands, left most of the west strip empty, and
+placed stages of the filter, the loops and the correlator on both sides of
+the center rows. Their detours were the worst paths on the global routes
+(run 7) and most of the setup, slew and capacitance failures of the first
+two sign-off runs (runs 8 and 9).
+
+Global placement therefore fences each unit to its region
+(``flow/fences.tcl``, with the lists in ``flow/settings/place.tcl``): the
+west strip, band B and the east column are exclusive regions, and band A
+takes what is left, that is the write ports of banks 0 to 5 and the few
+cells of the top level. The configuration register bits stand with their
+consumers: loop gains, sync word, mask and threshold in band B, lengths and
+enable in the east column, the rest in the west strip with ``config_cdc``.
+The fences hold during global placement only; repair and legalization then
+place new cells freely. Synthesis maps each unit on its own and flattens
+the netlist at the end, so that every cell keeps its instance path for the
+fences. On the global routes of the fenced design the worst setup slack
+before repair is -0.77 ns, against -6.22 ns for the same RTL mapped flat and
+placed without fences (run 11).
+
+The plan's estimate of 21% for the bands did not hold: with the placer's
+padding, band B holds the loops, the correlator and the write ports of six
+banks at 50% of its area, and each unit spreads along the band. Moving the
+correlator to band A (run 11) left the loops' stages 1.4 mm apart and was
+worse at placement, so band A keeps only the write ports of its banks and
+the room for ECOs.
 
 The raw bus runs in a corridor at x = 190 to 436 um of the west strip, where
 no macro stands. The first stage's registers sit at the south edge and the
