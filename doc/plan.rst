@@ -60,6 +60,9 @@ netlist of that run has 40,092 cells and 4,107 flip-flops. ``TAPS`` is
 therefore 11, the allowed value nearest 32,000. At 11 taps the flat netlist
 has 38,763 cells besides the SRAMs and 3,997 flip-flops (run 4), still far
 above 32,000, so the planned size is corrected to about 38,800 cells. The
+frozen RTL, with a write port register in each SRAM wrapper, maps flat to
+39,008 cells; synthesis maps it unit by unit for the placement fences, which
+gives 42,442 cells and 4,444 flip-flops (run 11). The
 trigger path units count 31,150 cells against the 23,000 estimated, which is
 most of the excess. The interpolator and the timing loop are about twice
 their estimates, and the filter and the carrier loop about 45% over.

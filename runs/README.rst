@@ -5,22 +5,25 @@ Each row is one run of the flow on the whole design at full size, with the
 twelve SRAMs. Figures are at the slow corner (1.08 V, 125 C) with 5% derates
 and 0.21 ns of setup uncertainty, from placement parasitics and ideal clocks.
 Hold is the worst hold slack at the fast corner before any hold repair, so it
-is not yet a result. Area is the placed cell area with the SRAMs. The runs
-were made on the working tree before its first commit. A record that explains
-what a run decided is linked from the first column.
+is not yet a result. Area is the placed cell area with the SRAMs. Runs 1 to 9
+were made on the working tree before its first commit; later rows name the
+commit that they ran. A record that explains what a run decided is linked
+from the first column.
 
-==========================  ========  ===========  ========  ========  ========  ========  =====  ============
-Run                         Commit    Stage        WNS (ns)  TNS (ns)  Hold      Overflow  DRC    Area (um2)
-==========================  ========  ===========  ========  ========  ========  ========  =====  ============
-`1 <01_synthesis.rst>`_     none      synth        --        --        --        --        --     533,950
-`2 <02_grid.rst>`_          none      grid         --        --        --        --        --     --
-`3 <03_outline.rst>`_       none      detail       -0.501    -8.111    -0.333    0.098     --     1,795,160
-`4 <04_placement.rst>`_     none      detail       -0.045    -0.170    -0.456    0.100     --     1,796,849
-`6 <06_clock_tree.rst>`_     none      cts          +0.066    0.000     +0.037    --        --     1,873,482
-`7 <07_global_route.rst>`_   none      global       -0.149    -0.453    -0.346    0         --     --
-`8 <08_first_signoff.rst>`_  none      signoff      -1.888    -10.010   -1.400    0         0      1,898,704
-`9 <09_second_signoff.rst>`_ none      signoff      -1.181    -3.691    -0.174    0         0      1,902,059
-==========================  ========  ===========  ========  ========  ========  ========  =====  ============
+============================  =======  =======  ========  ========  ======  ========  ===  ==========
+Run                           Commit   Stage    WNS (ns)  TNS (ns)  Hold    Overflow  DRC  Area (um2)
+============================  =======  =======  ========  ========  ======  ========  ===  ==========
+`1 <01_synthesis.rst>`_       none     synth    --        --        --      --        --   533,950
+`2 <02_grid.rst>`_            none     grid     --        --        --      --        --   --
+`3 <03_outline.rst>`_         none     detail   -0.501    -8.111    -0.333  0.098     --   1,795,160
+`4 <04_placement.rst>`_       none     detail   -0.045    -0.170    -0.456  0.100     --   1,796,849
+`6 <06_clock_tree.rst>`_      none     cts      +0.066    0.000     +0.037  --        --   1,873,482
+`7 <07_global_route.rst>`_    none     global   -0.149    -0.453    -0.346  0         --   --
+`8 <08_first_signoff.rst>`_   none     signoff  -1.888    -10.010   -1.400  0         0    1,898,704
+`9 <09_second_signoff.rst>`_  none     signoff  -1.181    -3.691    -0.174  0         0    1,902,059
+`10 <10_clean_rebuild.rst>`_  7d949de  signoff  -1.181    -3.691    -0.174  0         0    1,902,059
+`11 <11_fences.rst>`_         0b47caa  global   -0.173    -1.5      -0.277  0         --   --
+============================  =======  =======  ========  ========  ======  ========  ===  ==========
 
 Run 1 gives the cells of synthesis alone, without the SRAMs. Run 2 stopped in
 the power grid. The checks of the flow are recorded in
@@ -33,7 +36,9 @@ global routing), and runs 8 and 9 by the sign-off command on extracted
 parasitics, with max RC at the slow corner and min RC at the fast one. DRC
 is the kit's KLayout deck at sign-off, with its extra rules in run 8 only.
 Runs 6 to 9 were made on flow scripts not yet committed, on top of commit
-8fa7256.
+8fa7256. Run 10 is ``make signoff`` from a clean checkout. Run 11's row is
+its fenced variant on the global routes, after repair and before
+legalization, on the flow scripts as committed in 0b47caa.
 
 The routed design of run 9, with the SRAM rows, the Metal5 wires over the
 centre rows and the TopMetal1 supply straps:
