@@ -23,6 +23,7 @@ Run                           Commit   Stage    WNS (ns)  TNS (ns)  Hold    Over
 `9 <09_second_signoff.rst>`_  none     signoff  -1.181    -3.691    -0.174  0         0    1,902,059
 `10 <10_clean_rebuild.rst>`_  7d949de  signoff  -1.181    -3.691    -0.174  0         0    1,902,059
 `11 <11_fences.rst>`_         0b47caa  global   -0.173    -1.5      -0.277  0         --   --
+`12 <12_frozen_signoff.rst>`_ a7b1641  signoff  -1.944    -45.89    met     0         --   2,052,943
 ============================  =======  =======  ========  ========  ======  ========  ===  ==========
 
 Run 1 gives the cells of synthesis alone, without the SRAMs. Run 2 stopped in
@@ -38,12 +39,31 @@ is the kit's KLayout deck at sign-off, with its extra rules in run 8 only.
 Runs 6 to 9 were made on flow scripts not yet committed, on top of commit
 8fa7256. Run 10 is ``make signoff`` from a clean checkout. Run 11's row is
 its fenced variant on the global routes, after repair and before
-legalization, on the flow scripts as committed in 0b47caa.
+legalization, on the flow scripts as committed in 0b47caa. Run 12 is
+``make signoff`` from a clean checkout on the frozen RTL with the fences.
 
-The routed design of run 9, with the SRAM rows, the Metal5 wires over the
+RTL freeze: the RTL was frozen at commit 1d0747b, and run 12 is the first
+whole run on it. After the freeze, an RTL change needs a reason from a
+report, a review or a failing test.
+
+The routed design of run 12, with the SRAM rows, the Metal5 wires over the
 centre rows and the TopMetal1 supply straps:
 
 .. image:: img/routed.png
+   :width: 720
+
+The cells of run 12 coloured by unit, after detailed placement and at the
+end of the flow (``make unit-map``, from ``flow/unit_map.tcl`` and
+``flow/unit_map.py``): the filter (red), ring (brown) and configuration
+(pink) in the west strip; the correlator (cyan), interpolator (yellow),
+timing loop (light green) and carrier loop (green) in band B; the capture
+controller (violet) and buffer (blue) in the east column; the SRAMs' write
+ports (white) along their macros; repair, tree and tie cells in grey:
+
+.. image:: img/units_placed.png
+   :width: 720
+
+.. image:: img/units_routed.png
    :width: 720
 
 The placed design of run 4:
