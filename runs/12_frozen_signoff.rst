@@ -102,3 +102,55 @@ Next: balance the bank write-gate branches against the rest of the tree
 (or clock the write port registers ungated, loading by enable), drive the
 write data broadcast from a register per band, advance the late port
 registers in the tree, and buffer the outputs as well as the inputs.
+
+Verdict
+-------
+
+DRC (the kit's main deck) and LVS passed, with the SRAMs as the kit's black
+boxes. With run 9's pending list the command gave:
+
+::
+
+   SIGNOFF FAIL elblag_trig (not signed off): 25 passed; failed: slack, clocks, record; open: electrical; not applicable: lock, frozen, rebuilt, levels, faults
+
+``signoff/pending`` now lists every miss of this run with its figure; a
+``--only`` run of slack, clocks and electrical with it gave OPEN on all
+three. ``record`` fails because ``runs/signoff.csv`` holds run 9's figures
+(setup -1.181 ns, 38,763 cells and others) and this run was made without
+``--record``; it stays a miss until a whole run records the new figures.
+
+The project's scripts
+---------------------
+
+::
+
+   PASS scan_shift: 8 chains shift the pattern unchanged, lengths as stitched
+   PASS four_state: no control output is unknown after reset, through 3573 clk and 508 ring_clk cycles with 2 records
+   PASS clock_tree: both trees are built and every register and SRAM clock pin is clocked
+   PASS targets: outline, scan chains and cell count within their targets
+
+Skew and insertion delay, rising arrivals without derates (ns):
+
+========  ======  =========  =====  =====  =====  =====
+Tree      Corner  Sinks      Min    Mean   Max    Skew
+========  ======  =========  =====  =====  =====  =====
+clk       slow    registers  2.793  3.813  5.118  2.324
+clk       slow    SRAM pins  3.104  3.794  4.672  1.568
+clk       fast    registers  1.397  1.977  2.903  1.505
+ring_clk  slow    registers  3.497  3.556  3.602  0.105
+ring_clk  fast    registers  1.472  1.513  1.548  0.076
+========  ======  =========  =====  =====  =====  =====
+
+The 2.3 ns spread of ``clk`` at the registers is the skew behind the setup
+and port skew misses above.
+
+The targets script counts 64,432 standard cells at the end (42,572 without
+buffers and ties) and a utilization of 48.4% with every cell.
+
+Time
+----
+
+The whole target took 12,526 s. Stage times (s): synth 74, floorplan 5,
+scan 2, grid 9, place 267, detail 340, cts 434, cts_shift 61, global_route
+2,584, route 3,432, extract 22, postroute 3,762, finish 171; the rest went to
+the views, the sign-off command (about 1,070 s) and the scripts.

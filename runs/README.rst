@@ -10,21 +10,21 @@ were made on the working tree before its first commit; later rows name the
 commit that they ran. A record that explains what a run decided is linked
 from the first column.
 
-============================  =======  =======  ========  ========  ======  ========  ===  ==========
-Run                           Commit   Stage    WNS (ns)  TNS (ns)  Hold    Overflow  DRC  Area (um2)
-============================  =======  =======  ========  ========  ======  ========  ===  ==========
-`1 <01_synthesis.rst>`_       none     synth    --        --        --      --        --   533,950
-`2 <02_grid.rst>`_            none     grid     --        --        --      --        --   --
-`3 <03_outline.rst>`_         none     detail   -0.501    -8.111    -0.333  0.098     --   1,795,160
-`4 <04_placement.rst>`_       none     detail   -0.045    -0.170    -0.456  0.100     --   1,796,849
-`6 <06_clock_tree.rst>`_      none     cts      +0.066    0.000     +0.037  --        --   1,873,482
-`7 <07_global_route.rst>`_    none     global   -0.149    -0.453    -0.346  0         --   --
-`8 <08_first_signoff.rst>`_   none     signoff  -1.888    -10.010   -1.400  0         0    1,898,704
-`9 <09_second_signoff.rst>`_  none     signoff  -1.181    -3.691    -0.174  0         0    1,902,059
-`10 <10_clean_rebuild.rst>`_  7d949de  signoff  -1.181    -3.691    -0.174  0         0    1,902,059
-`11 <11_fences.rst>`_         0b47caa  global   -0.173    -1.5      -0.277  0         --   --
-`12 <12_frozen_signoff.rst>`_ a7b1641  signoff  -1.944    -45.89    met     0         --   2,052,943
-============================  =======  =======  ========  ========  ======  ========  ===  ==========
+=============================  =======  =======  ========  ========  ======  ========  ===  ==========
+Run                            Commit   Stage    WNS (ns)  TNS (ns)  Hold    Overflow  DRC  Area (um2)
+=============================  =======  =======  ========  ========  ======  ========  ===  ==========
+`1 <01_synthesis.rst>`_        none     synth    --        --        --      --        --   533,950
+`2 <02_grid.rst>`_             none     grid     --        --        --      --        --   --
+`3 <03_outline.rst>`_          none     detail   -0.501    -8.111    -0.333  0.098     --   1,795,160
+`4 <04_placement.rst>`_        none     detail   -0.045    -0.170    -0.456  0.100     --   1,796,849
+`6 <06_clock_tree.rst>`_       none     cts      +0.066    0.000     +0.037  --        --   1,873,482
+`7 <07_global_route.rst>`_     none     global   -0.149    -0.453    -0.346  0         --   --
+`8 <08_first_signoff.rst>`_    none     signoff  -1.888    -10.010   -1.400  0         0    1,898,704
+`9 <09_second_signoff.rst>`_   none     signoff  -1.181    -3.691    -0.174  0         0    1,902,059
+`10 <10_clean_rebuild.rst>`_   7d949de  signoff  -1.181    -3.691    -0.174  0         0    1,902,059
+`11 <11_fences.rst>`_          0b47caa  global   -0.173    -1.5      -0.277  0         --   --
+`12 <12_frozen_signoff.rst>`_  a7b1641  signoff  -1.944    -45.89    +0.004  0         0    2,052,943
+=============================  =======  =======  ========  ========  ======  ========  ===  ==========
 
 Run 1 gives the cells of synthesis alone, without the SRAMs. Run 2 stopped in
 the power grid. The checks of the flow are recorded in
