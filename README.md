@@ -91,6 +91,7 @@ uses and stops if one of the others is missing.
 | `make detail` | Synthesis, floorplan, scan, grid, global and detailed placement |
 | `make finish` | The flow on to the routed, filled database and the GDS |
 | `make views` | Hand-off views in `build/views/elblag_trig/` |
+| `make unit-map` | A picture of the placed cells coloured by unit (`UNIT_MAP_STAGE=final` for the routed design) |
 | `make signoff` | Every stage from a clean checkout, then the sign-off command and the project's own sign-off scripts |
 | `make eco1-src`, `make eco2-src` | Patched copies of the sources for the ECO revisions |
 
