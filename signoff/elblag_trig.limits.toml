@@ -83,3 +83,8 @@ load_ff = 15
 [[goal]]
 figure = "bench_samples_per_kcycle"
 min = 1000
+
+# Outline fixed at RTL freeze: 2,952 x 1,476 um at 2:1 for 45% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 4357200
