@@ -3,8 +3,10 @@
 CHECK_ODB ?= build/flow/final/elblag_trig.odb
 CHECK_PLACED_ODB ?= build/flow/detail/elblag_trig.odb
 CHECK_CHAINS ?= build/flow/place/scan_chains.rpt
-CHECK_SPEF_SLOW ?= $(wildcard build/views/elblag_trig/elblag_trig_slow.spef)
-CHECK_SPEF_FAST ?= $(wildcard build/views/elblag_trig/elblag_trig_fast.spef)
+# The clock tree check times the routed trees on these parasitics, and fails
+# when one is missing rather than timing without it
+CHECK_SPEF_SLOW ?= build/views/elblag_trig/elblag_trig_slow.spef
+CHECK_SPEF_FAST ?= build/views/elblag_trig/elblag_trig_fast.spef
 CHECK_DIR := build/checks
 CHECK_OPENROAD := openroad -no_init -no_splash -threads 1 -exit
 
@@ -17,8 +19,7 @@ check-four-state:
 	python3 scripts/four_state.py
 
 check-clock-tree:
-	python3 scripts/clock_tree.py $(CHECK_ODB) $(if $(CHECK_SPEF_SLOW),--spef-slow $(CHECK_SPEF_SLOW)) \
-	  $(if $(CHECK_SPEF_FAST),--spef-fast $(CHECK_SPEF_FAST))
+	python3 scripts/clock_tree.py $(CHECK_ODB) --spef-slow $(CHECK_SPEF_SLOW) --spef-fast $(CHECK_SPEF_FAST)
 
 check-targets:
 	python3 scripts/targets.py $(CHECK_ODB)
@@ -48,6 +49,9 @@ test-checks:
 	  --out $(CHECK_DIR)/four_state_bad_run,trig_index is 32'bx)
 	$(call expect_failure,clock_tree,clock_tree_placed,python3 scripts/clock_tree.py $(CHECK_PLACED_ODB) \
 	  --out $(CHECK_DIR)/clock_tree_placed_run,the clk tree is missing)
+	$(call expect_failure,clock_tree,clock_tree_no_spef,python3 scripts/clock_tree.py $(CHECK_ODB) \
+	  --spef-slow $(CHECK_DIR)/missing_slow.spef --spef-fast $(CHECK_DIR)/missing_fast.spef \
+	  --out $(CHECK_DIR)/clock_tree_no_spef_run,no file $(CHECK_DIR)/missing_slow.spef)
 	SOURCE_ODB=$(CHECK_ODB) CHAIN_REPORT=$(CHECK_CHAINS) BAD_ODB=$(CHECK_DIR)/clock_tree_bad.odb \
 	  $(CHECK_OPENROAD) tests/cases/clock_tree_bad.tcl > $(CHECK_DIR)/clock_tree_bad_write.log 2>&1
 	$(call expect_failure,clock_tree,clock_tree_bad,python3 scripts/clock_tree.py $(CHECK_DIR)/clock_tree_bad.odb \
