@@ -62,3 +62,46 @@ test-checks:
 	  --out $(CHECK_DIR)/targets_bad_run,scan chains differ by more than one flip-flop)
 	@grep -q "outline aspect 0.500 in the database" $(CHECK_DIR)/targets_bad.log || { echo "test-checks: targets missed the outline"; exit 1; }
 	@echo "test-checks: every check failed on its bad input"
+
+# Hand-off views of one revision: the timing model against the block's own
+# port timing, and the SDC files. The LEF and pin order are compared with a
+# second revision's only when VIEWS_OTHER is set.
+VIEWS ?= build/views/elblag_trig
+CHECK_VIEWS_DIR := build/checks_views
+CHECK_VIEWS_OTHER := $(if $(filter undefined,$(origin VIEWS_OTHER)),,--other "$(VIEWS_OTHER)")
+
+.PHONY: check-views test-check-views
+
+check-views:
+	python3 scripts/check_views.py $(VIEWS) $(CHECK_VIEWS_OTHER) --out $(CHECK_VIEWS_DIR)/run
+
+# Run the views check on a bad folder, which must fail with every expected
+# message (1: bad folder, 2: command, 3: messages as extended expressions)
+define expect_views_failure
+@echo "test-check-views: check_views on $(1)"
+@if $(2) > $(CHECK_VIEWS_DIR)/$(1).log 2>&1; then \
+  echo "test-check-views: check_views passed $(1)"; exit 1; \
+fi
+@grep -q "^FAIL check_views" $(CHECK_VIEWS_DIR)/$(1).log || { echo "test-check-views: no FAIL line on $(1)"; exit 1; }
+@for message in $(3); do \
+  grep -qE "$$message" $(CHECK_VIEWS_DIR)/$(1).log || { echo "test-check-views: missed '$$message' on $(1)"; exit 1; }; \
+  echo "test-check-views: failed on $(1) as it must: $$message"; \
+done
+endef
+
+# Write the bad folders from VIEWS: one with a damaged model arc, a moved
+# LEF pin and an SDC that sources the sign-off tool, one without a file.
+# The arc is moved by 1 ns, so its message must give at least that.
+VIEWS_BAD_MESSAGES := "slow: arc m_cap_tready setup rise: model [-0-9.]+ ns, block [-0-9.]+ ns, off by -1[0-9]{3} ps" \
+  "elblag_trig.lef differs between the folders: pin trig_pulse$$" \
+  "elblag_trig_func.sdc line [0-9]+ sources /opt/signoff/sdc.tcl"
+
+test-check-views:
+	@mkdir -p $(CHECK_VIEWS_DIR)
+	python3 tests/cases/views_bad.py $(VIEWS) $(CHECK_VIEWS_DIR)/views_bad
+	$(call expect_views_failure,views_bad,python3 scripts/check_views.py $(CHECK_VIEWS_DIR)/views_bad \
+	  --other $(VIEWS) --out $(CHECK_VIEWS_DIR)/views_bad_run,$(VIEWS_BAD_MESSAGES))
+	python3 tests/cases/views_bad.py $(VIEWS) $(CHECK_VIEWS_DIR)/views_missing --without elblag_trig_shift.sdc
+	$(call expect_views_failure,views_missing,python3 scripts/check_views.py $(CHECK_VIEWS_DIR)/views_missing \
+	  --out $(CHECK_VIEWS_DIR)/views_missing_run,"no file $(CHECK_VIEWS_DIR)/views_missing/elblag_trig_shift.sdc")
+	@echo "test-check-views: the views check failed on both bad folders"
