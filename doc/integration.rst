@@ -5,48 +5,109 @@ Elblag-TRIG is one hardened block, ``elblag_trig``, which you place twice on
 the ASIC, once for each input channel. It takes decimated IQ from the
 decimator on its west edge, sends records and triggers from its east edge,
 and passes the neighbouring digitizer's raw bus from its south edge to its
-north edge two cycles later. The ports and
-registers are specified in the Elblag-TRIG interface specification, and the
-floorplan and budgets in the Elblag-TRIG implementation plan.
+north edge two cycles later. The ports and registers are specified in the
+Elblag-TRIG interface specification, and the floorplan and budgets in the
+Elblag-TRIG implementation plan. Figures below name the run in the runs
+table that made them.
+
+Revisions
+---------
+
+Two revisions are delivered. The base goes to the customer who qualified it,
+and the ECO revision, ``elblag_trig_eco2``, goes to the next stepping. The
+ECO revision is reached through ``elblag_trig_eco1``, which carries the first
+change alone and has its own sign-off configuration, but is not delivered.
+The changes are described in the Elblag-TRIG ECO revisions document.
+
+================  =====================  ===================================================
+Revision          Configuration          Change against the base
+================  =====================  ===================================================
+Base              ``elblag_trig``        None
+Step              ``elblag_trig_eco1``   Carrier loop filter terms round to nearest, ties
+                                         upward, instead of truncating
+ECO revision      ``elblag_trig_eco2``   The rounding, and the sticky ``STATUS.OVERRUN`` flag
+================  =====================  ===================================================
+
+The rounding changes no port and no register. It removes a small static
+phase offset of the carrier loop. ``OVERRUN`` is ``STATUS`` bit 2, which
+reads 0 in the base. It is set when a trigger qualifies while the record in
+progress still has post-trigger samples to store, and cleared by writing 1
+to it, like the other sticky bits.
+
+The outline, pins, supply pins, SRAM placement and clock tree are frozen
+between the revisions, so the LEF abstract and the pin order file are the
+same files in both. The GDS, netlist, parasitics, timing models and
+constraints differ. Both revisions keep the cell and module name
+``elblag_trig``, so you must take every view from one revision's folder and
+never mix two. To confirm that two folders share their LEF and pin order,
+run:
+
+.. code-block:: text
+
+   make check-views VIEWS=build/views/elblag_trig_eco2 VIEWS_OTHER=build/views/elblag_trig
+
+At run 12 only the base has views. The ECO revisions exist as patches and a
+sizing run, not yet as routed databases.
 
 Deliverables
 ------------
 
-Two revisions are delivered, the base and the ECO revision. Both keep the
-cell and module name ``elblag_trig``, so you take one revision's folder as a
-whole. ``make views`` writes the base views to ``build/views/elblag_trig/``.
-The ECO revision's views will go to ``build/views/elblag_trig_eco2/`` from the
-ECO flow, which is not written yet. Each folder holds these files (CORNER is
-``slow``, ``typ`` or ``fast``, MODE is ``func`` or ``shift``):
+``make views`` writes the base views to ``build/views/elblag_trig/``, and the
+ECO flow will write the ECO revision's to ``build/views/elblag_trig_eco2/``.
+Each folder holds these files (CORNER is ``slow``, ``typ`` or ``fast``, MODE
+is ``func`` or ``shift``):
 
 ============================  ============================================================
 File                          Content
 ============================  ============================================================
 ``elblag_trig.gds``           Layout, with the SRAMs as the kit's cells
 ``elblag_trig.v``             Scan-inserted netlist of the routed design
-``elblag_trig_CORNER.spef``   Extracted parasitics for the slow, typical and fast corners
+``elblag_trig_CORNER.spef``   Extracted parasitics
 ``elblag_trig.lef``           Abstract (outline, pins, supply pins, obstructions)
-``elblag_trig_CORNER.lib``    Liberty timing model, one for each corner
-``elblag_trig_MODE.sdc``      Constraints for ``func`` and ``shift``
+``elblag_trig_CORNER.lib``    Liberty timing model
+``elblag_trig_MODE.sdc``      The block's own constraints, written out in full
 ``elblag_trig.pins``          Pin order, with the edge, layer and offset of every pin
 ============================  ============================================================
 
 The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast
 (1.32 V, -40 C). The kit's extraction rules have one RC model, so the three
-SPEF files hold the same nominal parasitics; sign-off itself times the slow
-corner with maximum and the fast corner with minimum RC. For flat timing at the chip, read the netlist, link the SRAM
-views from the kit and read each SPEF with ``-path`` set to the instance.
+SPEF files hold the same nominal parasitics. Sign-off itself times the slow
+corner with maximum and the fast corner with minimum RC.
+
+Connecting the block
+--------------------
+
+=====================================  =============================  ==========================================
+Ports                                  Connect to                     Notes
+=====================================  =============================  ==========================================
+``clk``, ``rst_n``                     Main clock tree and reset      140 MHz, see Clocks and Resets
+``s_iq_tvalid``, ``s_iq_tdata``        Decimator, abutting the west   AXI4-Stream without TREADY: the block
+                                       edge                           takes every valid sample
+``m_cap_*``                            Record sink, east              AXI4-Stream with TREADY. ``m_cap_tready``
+                                                                      drives 35 register enables directly
+``trig_pulse``, ``trig_index``         Trigger router, across the     Put a buffer within 30 fF of the pins
+                                       die                            and carry the long route from there
+``pt_in_*``, ``pt_out_*``              Digitizer bus, south to        Two ``clk`` cycles later on the north edge
+                                       north
+``ring_*``                             Register ring, west            20 MHz, asynchronous to ``clk``
+``scan_*``                             Test controller                See Scan
+``VDD``, ``VSS``                       Your TopMetal2 grid            See Power
+=====================================  =============================  ==========================================
+
+The block is one node of the register ring and works at any position on it,
+with no address strap. Each node passes every word on two ``ring_clk``
+cycles later. A frame for the k-th node after the ring master carries hop
+count k - 1, and a frame that passes all N nodes reaches the master again 2N
+cycles after it left. The frame format and the register map are in the
+interface specification, sections Register ring and Register map.
 
 Outline and pins
 ----------------
 
 The die is 2,952 x 1,476 um, with the long edges north and south, around a
-core of 2,911.7 x 1,455.3 um. It was sized from the cell area that run 3 in
-the runs table measured. The LEF from ``make views`` is the reference. At RTL
-freeze the measured cell area gave 45.8% by the plan's formula on this core,
-so the outline stands. Every input enters through an sg13g2_buf_2 at its
-pin, and every port has a register next to its pin except ``m_cap_tready``,
-which drives 35 register enables.
+core of 2,911.7 x 1,455.3 um. The LEF is the reference. Every input enters
+through an sg13g2_buf_2 at its pin. The outputs other than ``scan_out`` are
+driven straight by their port registers (run 12).
 
 ======  ==========================================================  =======  ========
 Edge    Ports                                                       Layer    Pitch
@@ -62,27 +123,6 @@ You can place the block in R0, MX, MY or R180. A quarter turn would make its
 TopMetal1 straps parallel to your TopMetal2 straps, which could then not
 connect.
 
-Power
------
-
-The block has two supplies, ``VDD`` and ``VSS``. Its supply pins are its
-vertical TopMetal1 straps across the whole width, 2.2 um wide at a pitch of
-75.6 um for each net, with ``VDD`` and ``VSS`` 37.8 um apart. The SRAMs'
-``VDD!`` and ``VDDARRAY!`` are joined to ``VDD`` inside the block. You must
-run a TopMetal2 grid over each instance and connect it by vias to every
-TopMetal1 strap of both nets. The block routes signals on Metal1 to
-Metal5 and uses TopMetal1 for its grid, and TopMetal2 above it is yours.
-
-Static IR drop inside the block is signed off at 3% per rail (36 mV at the
-typical 1.20 V), with every TopMetal1 pin fed as a source and at the power of
-the block's workload run. Drops in a hierarchy add, so this 3% is the block's
-share only. The drop in your TopMetal2 grid, bumps and package up to the
-block's pins must fit in your own budget on top of it. If your grid reaches
-only some of the straps, the block's own drop rises above what was signed
-off. The first whole sign-off measured 0.27% (3.3 mV) at 70.3 mW (run 8).
-``make signoff`` writes the block's power and drop figures to
-``build/signoff/elblag_trig/report.json``.
-
 Clocks and port timing
 ----------------------
 
@@ -91,13 +131,10 @@ asynchronous to each other. The block's constraints assume that each clock
 port is driven by a sg13g2_buf_8. In scan shift both ports take the tester's
 25 MHz scan clock.
 
-The port budgets below count from the mean arrival of the port's clock at the
-block's port registers, not from the clock pin. The Liberty model gives the
-clock insertion delay from the pin to those registers, so your clock tree
-must allow for it when it balances the block against its neighbours.
-"Outside" is your share of the period and "Inside" the block's, after
-0.21 ns of setup uncertainty. Minimum delays are 0 ns, so the block meets hold
-with no outside delay.
+The port budgets count from the mean arrival of the port's clock at the
+block's registers, not from the clock pin. "Outside" is your share of
+the period and "Inside" the block's, after 0.21 ns of setup uncertainty.
+Minimum delays are 0 ns, so the block meets hold with no outside delay.
 
 ==============================  ========  ========  ==================================
 Ports                           Outside   Inside    Drive or load
@@ -112,54 +149,138 @@ Ports                           Outside   Inside    Drive or load
                                                     ``ring_clk``
 ==============================  ========  ========  ==================================
 
-Because the router is across the die, put a buffer within the 30 fF of the
-``trig`` pins and carry the long route from there.
+``clk`` reaches the block's registers 2.79 to 5.12 ns after the edge at the
+sg13g2_buf_8 in front of its pin at the slow corner (mean 3.81 ns), and 1.40
+to 2.90 ns at the fast corner, without derates (run 12). Your clock tree
+must allow for this insertion delay when it balances the block against its
+neighbours.
 
-Register ring
--------------
+Sign off the chip with the block timed flat. Read the block's netlist, link
+the kit's SRAM Liberty with the standard cells, and read each SPEF with
+``-path`` set to the instance. Constrain the block's ports from your own
+SDC. The block's SDC files serve to time the block alone. They source
+nothing and name no file, and their port delays refer to one register's
+clock pin, which stands for the mean clock arrival of its clock. In run 12's
+files that register was chosen without parasitics and arrives 0.44 ns after
+the mean at the slow corner (0.32 ns at fast), so every ``clk`` port budget
+in them is shifted by that much against the block's sign-off.
 
-The block is one node of the register ring and works at any position on it,
-with no address strap. Each node passes every word on two ``ring_clk`` cycles
-later. A frame for the k-th node after the ring master carries hop count
-k - 1, and a frame that passes all N nodes of the ring reaches the master
-again 2N cycles after it left. The two instances are two nodes, addressed by
-their positions. The frame format and the register map are in the interface
-specification, sections Register ring and Register map.
+The Liberty models are meant for planning. Each holds a setup and hold arc
+on every input and one clock-to-output arc on every output, from the clock
+pin. ``make check-views`` compares every arc with the block's own timing of
+the same path on its netlist and SPEF, with the functional SDC, and allows
+20 ps. On run 12's views the models fail that comparison. They equal the
+block's timing without the SDC's 5% OCV derates, so they are optimistic by
+the block's own OCV.
+
+=====================  ===============================  ===============================
+Figure (run 12)        Slow                             Fast
+=====================  ===============================  ===============================
+Setup and hold arcs    Up to 394 ps optimistic          Up to 200 ps optimistic
+                       (``m_cap_tready`` setup)
+Clock-to-output arcs   Up to 310 ps early               Up to 169 ps early
+Same, without OCV      Within 9.3 ps                    Within 9.6 ps
+=====================  ===============================  ===============================
+
+The clock-to-output arc is the latest output change. The block's earliest
+output change comes up to 378 ps before the model's arc at slow (run 12),
+which a single arc cannot show, so hold at your receivers must come from
+flat timing. An output pin of the model carries the capacitance of the
+block's own output net (up to 0.25 pF on ``trig_index`` and 0.48 pF on
+``scan_out[6]``), and your timer adds it to your load, as the model intends.
+The models leave out the clock port's driving cell, so their arcs start at
+the pin.
+
+Power
+-----
+
+The block has two supplies, ``VDD`` and ``VSS``. Its supply pins are its
+vertical TopMetal1 straps across the whole width, 2.2 um wide at a pitch of
+75.6 um for each net, with ``VDD`` and ``VSS`` 37.8 um apart. The SRAMs'
+``VDD!`` and ``VDDARRAY!`` are joined to ``VDD`` inside the block. You must
+run a TopMetal2 grid over each instance and connect it by vias to every
+TopMetal1 strap of both nets. The block routes signals on Metal1 to Metal5
+and uses TopMetal1 for its grid, and TopMetal2 above it is yours.
+
+Static IR drop is limited to 3% per rail (36 mV at the typical 1.20 V). In
+a hierarchy the drops of the levels add, so the limit is shared out. The
+block's share is the drop from its TopMetal1 pins to its cell rails and SRAM
+pins, with every TopMetal1 pin fed as a source at the power of the block's
+workload run. Its sign-off holds that share to 3%, and run 12 measured 0.23%
+on ``VDD`` and 0.20% on ``VSS`` at 73.7 mW. The drop in your TopMetal2 grid,
+bumps and package up to the block's pins adds to it. If the chip holds 3%
+from bump to cell, that leaves 2.77% on ``VDD`` and 2.80% on ``VSS`` for your
+share. If your grid reaches only some of the straps, the block's own drop
+rises above what was signed off.
 
 Resets
 ------
 
 ``rst_n`` and ``ring_rst_n`` are active low, asserted asynchronously and
-released through a synchronizer in their own clock, so you can drive them
-from any source, and either can be asserted alone.
-After ``rst_n`` the block reloads its configuration from the ring side within
-8 ``ring_clk`` periods, and no trigger is accepted until then. If ``rst_n``
-rises before rising edge 1 of ``clk``, a sample valid at rising edge 3 is the
-first one accepted. After ``ring_rst_n`` the registers return to their reset
-values with the trigger disabled, and firmware must write the configuration
-again. With ``scan_mode`` at 1 the synchronizers are bypassed and the reset
-pins reach the flip-flops directly.
+released through a two-flop synchronizer in their own clock, so you can drive
+them from any source, and either can be asserted alone. In ``func`` each
+reset pin is timed to its synchronizer within one period of its clock, with
+no hold check.
+
+While ``rst_n`` is low, and until its synchronizer releases the main domain,
+the block stores and counts no ``s_iq`` sample, takes no ``pt_in`` word,
+holds ``m_cap_tvalid``, ``trig_pulse`` and ``pt_out_valid`` at 0, ignores
+``m_cap_tready`` and abandons a record in progress. The ring registers keep
+their values and the ring keeps working. If ``rst_n`` rises before rising
+edge 1 of ``clk``, a sample valid at rising edge 3 is the first one accepted,
+with sample index 0. The main domain then reloads its configuration from the
+ring side within 8 ``ring_clk`` periods and accepts no trigger until then.
+
+While ``ring_rst_n`` is low the node takes no ring word and drives
+``ring_out_valid`` and ``ring_out_data`` low, and the ring registers return
+to their reset values, in which the trigger is disabled. The main domain
+keeps its configuration, and a record already accepted runs to its last beat
+on ``m_cap``. After the release the reset values reach the main domain and
+disable the trigger, so firmware must write the configuration again. The
+node forwards nothing until it has seen one cycle with ``ring_in_valid``
+low, so a frame cut by the reset is lost and the ring master must repeat it.
+
+With ``scan_mode`` at 1 the synchronizers are bypassed and the reset pins
+reach the flip-flops directly.
 
 Scan
 ----
 
 The block has 8 scan chains on ``scan_in[7:0]`` and ``scan_out[7:0]``, with
-``scan_en`` and ``scan_mode``. Five chains hold 500 flip-flops and three hold
-499, 3,997 in all (run 4). Shift runs at 25 MHz with the same tester clock on
-``clk`` and ``ring_clk``, and lockup latches join the two clock trees where a
-chain crosses between them. Every chain starts and ends on a ``clk``
-register. Hold ``scan_en`` and ``scan_mode`` at 0 in functional mode. The
-``scan_out`` pins are tied low in the RTL and driven by the chains only in
-the delivered netlist.
+``scan_en`` and ``scan_mode``. Four chains hold 556 flip-flops and four hold
+555, 4,444 in all (run 12). Each ``scan_out`` pin is driven through a
+sg13g2_buf_2. Hold ``scan_en`` and ``scan_mode`` at 0 in functional mode.
 
-Revisions
----------
+To shift, set both to 1 and drive ``clk`` and ``ring_clk`` from the same
+25 MHz tester clock. Lockup latches join the two clock trees inside the
+block where a chain crosses between them, and every chain starts and ends on
+a ``clk`` register clocked on the rising edge. If you join a chain of
+another clock tree to a ``scan_in`` or ``scan_out`` pin, put a lockup latch
+at that joint. In shift the scan ports have 10 ns outside the block at
+40 ns. Capture (``scan_en`` at 0 with ``scan_mode`` at 1) is not a timed mode
+of the block's constraints.
 
-The base revision goes to the customer who qualified it. The ECO revision adds
-two changes for the next stepping: the carrier loop filter rounds to nearest
-instead of truncating, and ``STATUS`` bit 2 becomes the sticky ``OVERRUN``
-flag, set when a trigger qualifies while a post-trigger record is still being
-written and cleared by writing 1. In the base that bit reads 0. The outline,
-pins, supply pins, SRAM placement and clock tree are the same in both, so the
-LEF and the pin order file do not change. The GDS, netlist, parasitics and
-Liberty models do, and you must take them from the revision that you build.
+Figures that rest on the kit's SRAM views
+-----------------------------------------
+
+The twelve SRAMs are the kit's RM_IHPSG13_2P_256x32_c2_bm_bist, and the
+figures below are only as good as its views. Take them as estimates.
+
+The figures marked "views" were timed on run 12's hand-off netlist and
+nominal SPEF with its functional SDC, and not by sign-off.
+
+=========================================  ==================================  ================================
+Figure                                     Rests on                            Run 12
+=========================================  ==================================  ================================
+Hold at the SRAM inputs, and the delay     SRAM Liberty hold, slow and fast    +0.125 ns slow, +0.088 ns fast
+cells in front of them                                                         (views)
+Capture buffer read, multicycle of 2       SRAM Liberty clock-to-output        +3.245 ns setup slack at slow
+                                           (5.25 ns at slow)                   (views)
+SRAM clock pin arrival                     SRAM Liberty pin capacitance        3.10 to 4.67 ns at slow
+Every fast figure through the SRAMs        SRAM Liberty at -55 C, with the
+                                           cells at -40 C
+Static IR drop and power                   SRAM Liberty power, no drop inside  0.23% / 0.20% at 73.7 mW
+                                           the macros
+DRC and LVS                                Kit GDS for DRC, the SRAMs as       Clean
+                                           black boxes in LVS
+=========================================  ==================================  ================================
