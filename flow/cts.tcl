@@ -61,6 +61,116 @@ if {$sram_clock_plan eq "early"} {
   }
 }
 
+# Region of a cell for the clock tree: the west strip, the east column, or
+# the band on either side of the center SRAM rows
+source flow/fences.tcl
+set rows [sram_rows]
+proc clock_region {inst} {
+  global rows
+  lassign [$inst getLocation] x y
+  if {$x < [dict get $rows x_lo]} {
+    return west
+  } elseif {$x > [dict get $rows x_hi]} {
+    return east
+  } elseif {$y < [dict get $rows upper_top]} {
+    return band_a
+  }
+  return band_b
+}
+
+# Sinks of a net by region, with their centre in database units
+proc sinks_by_region {net} {
+  set regions {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock] || ![regexp $::clock_sink_masters [$master getName]]} continue
+    dict lappend regions [clock_region [$iterm getInst]] $iterm
+  }
+  return $regions
+}
+proc centre {iterms} {
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  return [list [expr {round([tcl::mathop::+ {*}$xs] / [llength $xs])}] [expr {round([tcl::mathop::+ {*}$ys] / [llength $ys])}]]
+}
+
+# Move sinks to a new net driven by a new cell at their centre
+proc split_sinks {master name iterms input output} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  $inst setLocation {*}[centre $iterms]
+  $inst setPlacementStatus PLACED
+  foreach {pin net} $input {
+    [$inst findITerm $pin] connect $net
+  }
+  set net [odb::dbNet_create $block ${name}_clk]
+  $net setSigType CLOCK
+  [$inst findITerm $output] connect $net
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  return $inst
+}
+
+# Give each clock gate a copy in every other region where it clocks at least
+# clock_gate_copy_sinks registers. One gate's leaf net reached configuration
+# bits in three regions, with 266 ps edges at the typical corner (run 12).
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match $clock_gate_master [[$inst getMaster] getName]]} {
+    lappend gates $inst
+  }
+}
+set copies 0
+foreach gate $gates {
+  set regions [sinks_by_region [[$gate findITerm GCLK] getNet]]
+  set largest [lindex [lsort -stride 2 -index 1 -command {apply {{a b} {expr {[llength $a] - [llength $b]}}}} -decreasing $regions] 0]
+  dict for {region iterms} $regions {
+    if {$region eq $largest || [llength $iterms] < $clock_gate_copy_sinks} continue
+    set inputs {}
+    foreach pin {CLK GATE SCE} {
+      lappend inputs $pin [[$gate findITerm $pin] getNet]
+    }
+    lappend gates [split_sinks [[$gate getMaster] getName] "[$gate getName]_$region" $iterms $inputs GCLK]
+    incr copies
+  }
+}
+puts "cts: $copies clock gate copies for registers in other regions"
+
+# Stand every clock gate at the centre of its registers
+foreach gate $gates {
+  set iterms {}
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend iterms $iterm
+    }
+  }
+  if {[llength $iterms]} {
+    $gate setLocation {*}[centre $iterms]
+  }
+}
+
+# Drive the registers on each clock port's net from a buffer per region at
+# their centre, so that each region gets a compact tree of its own. As one
+# net, the main clock's 811 ungated registers got a tree rooted at the die's
+# centre whose branches to the west strip ran out to the east column and
+# back, 1 ns late.
+foreach port {clk ring_clk} {
+  set net [[$block findBTerm $port] getNet]
+  dict for {region iterms} [sinks_by_region $net] {
+    split_sinks $cts_root_buffer ${port}_region_$region $iterms [list A $net] X
+  }
+}
+global_connect
+detailed_placement -max_displacement $max_displacement
+
 # Build the trees. The flags repeat the limits on purpose: the tree builder
 # takes no defaults from the kit.
 set tree_options [list \
@@ -182,7 +292,7 @@ report_corners "tree"
 set cells [cell_count]
 
 # Repair slew and capacitance, then setup, then hold at both corners
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_wire_length $max_wire_length
 repair_timing -setup -setup_margin $cts_setup_margin -max_buffer_percent $cts_max_buffer_percent
 report_corners "setup repair"
 set before_hold [cell_count]

@@ -5,10 +5,11 @@ read_stage place
 set_routing_layers -signal $route_min_layer-$route_max_layer
 set_max_fanout $max_fanout [current_design]
 
-# Buffer the inputs at their pins, so that no input port drives logic
-# directly. buffer_ports leaves out scan_mode, which the constraints hold by
-# case analysis, so that input takes its buffer by insert_buffer.
-buffer_ports -inputs -buffer_cell $port_buffer_cell
+# Buffer the ports at their pins, so that no port connects to logic or a
+# register directly. buffer_ports leaves out scan_mode, which the
+# constraints hold by case analysis, so that input takes its buffer by
+# insert_buffer.
+buffer_ports -inputs -outputs -buffer_cell $port_buffer_cell
 foreach port $port_buffer_extra {
   insert_buffer -buffer_cell $port_buffer_cell -net $port \
     -buffer_name input_$port -net_name ${port}_buffered
@@ -16,7 +17,7 @@ foreach port $port_buffer_extra {
 
 # Repair slew, capacitance and fanout on the placed wires
 estimate_parasitics -placement
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_wire_length $max_wire_length
 
 # Repair setup paths with sizing and buffering
 repair_timing -setup -setup_margin $setup_margin

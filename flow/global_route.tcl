@@ -70,7 +70,7 @@ proc route_again {label} {
     error "global_route: overflows after the $label repair, see $report"
   }
 }
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_wire_length $max_wire_length
 route_again design
 estimate_parasitics -global_routing
 report_corners "design repair"

@@ -98,7 +98,7 @@ for {set round 1} {$round <= $port_skew_rounds} {incr round} {
 }
 
 # Repair slew, setup and hold
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_wire_length $max_wire_length
 repair_timing -setup -hold -setup_margin $post_setup_margin -hold_margin $post_hold_margin \
   -max_buffer_percent $post_max_buffer_percent
 detailed_placement -max_displacement $max_displacement

@@ -99,46 +99,73 @@ proc strip_order {flops} {
 # others sit inside the first chains, so that each chain starts and ends on a
 # main-domain register
 set main [lindex [lsort -stride 2 -index 1 -integer -decreasing $domains] 0]
-set main_flops {}
+set main_flops [lsort -real -decreasing -index 3 [lsearch -all -inline -index 1 $flops $main]]
 set other_flops {}
 foreach domain [dict keys $domains] {
-  set members [lsearch -all -inline -index 1 $flops $domain]
-  if {$domain eq $main} {
-    set main_flops [strip_order $members]
-  } else {
-    lappend other_flops {*}[strip_order $members]
+  if {$domain ne $main} {
+    lappend other_flops {*}[strip_order [lsearch -all -inline -index 1 $flops $domain]]
   }
 }
 
-# Cut the order into chains of equal length, within one flip-flop
+# Cut the main domain into horizontal bands, one for each chain, and give the
+# highest band to the chain whose scan output pin is highest. Each chain runs
+# east along the upper half of its band and back west along the lower half,
+# so that it ends near the west edge, where the scan outputs are. The lengths
+# are equal within one flip-flop.
 set base [expr {$total / $scan_chains}]
 set longer [expr {$total % $scan_chains}]
 set others [llength $other_flops]
 set pieces [expr {$others ? int(ceil(double($others) / ($base - 2))) : 0}]
 set piece [expr {$pieces ? int(ceil(double($others) / $pieces)) : 0}]
-set chains {}
+set inner_pieces {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
-  set length [expr {$base + ($chain < $longer)}]
   set inner [expr {min($piece, [llength $other_flops])}]
-  set head [expr {($length - $inner) / 2}]
-  set tail [expr {$length - $inner - $head}]
-  set members [concat [lrange $main_flops 0 $head-1] [lrange $other_flops 0 $inner-1] \
-    [lrange $main_flops $head [expr {$head + $tail - 1}]]]
-  set main_flops [lrange $main_flops [expr {$head + $tail}] end]
+  dict set inner_pieces $chain [lrange $other_flops 0 $inner-1]
   set other_flops [lrange $other_flops $inner end]
+}
+set heights {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set box [[lindex [[$block findBTerm "$scan_out_ports\[$chain\]"] getBPins] 0] getBBox]
+  lappend heights [list $chain [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set chains [lrepeat $scan_chains {}]
+foreach item [lsort -integer -decreasing -index 1 $heights] {
+  set chain [lindex $item 0]
+  set length [expr {$base + ($chain < $longer)}]
+  set inner [dict get $inner_pieces $chain]
+  set count [expr {$length - [llength $inner]}]
+  set band [lrange $main_flops 0 $count-1]
+  set main_flops [lrange $main_flops $count end]
+  set half [expr {$count / 2}]
+  set upper [lsort -real -increasing -index 2 [lrange $band 0 $half-1]]
+  set lower [lsort -real -decreasing -index 2 [lrange $band $half end]]
+  set members [concat [lrange $upper 0 0] $inner [lrange $upper 1 end] $lower]
 
-  # Move a synchronizer register off the chain end
-  set last [expr {[llength $members] - 1}]
-  for {set index $last} {$index >= 0} {incr index -1} {
-    set flop [lindex $members $index]
-    if {[lindex $flop 1] eq $main && ![in_synchronizer [lindex $flop 0]]} break
+  # End the chain on its main-domain register nearest its scan output pin,
+  # other than its first and never a synchronizer's. A chain cut from the
+  # east strips ended 2 mm from its pin and missed the output budget (run 12).
+  set pin_box [[lindex [[$block findBTerm "$scan_out_ports\[$chain\]"] getBPins] 0] getBBox]
+  set pin_x [expr {double([$pin_box xMin] + [$pin_box xMax]) / 2 / $dbu}]
+  set pin_y [expr {double([$pin_box yMin] + [$pin_box yMax]) / 2 / $dbu}]
+  set index -1
+  set nearest {}
+  for {set candidate 1} {$candidate < [llength $members]} {incr candidate} {
+    lassign [lindex $members $candidate] inst domain x y
+    if {$domain ne $main || [in_synchronizer $inst]} continue
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$nearest eq {} || $distance < $nearest} {
+      set nearest $distance
+      set index $candidate
+    }
   }
   if {$index < 0} {
     error "stitch: chain $chain has no register that may end it"
   }
+  set flop [lindex $members $index]
   set members [lreplace $members $index $index]
   lappend members $flop
-  lappend chains $members
+  puts [format "stitch: chain %d ends %.0f um from its scan output pin" $chain $nearest]
+  lset chains $chain $members
 }
 
 # Stitch each chain from its scan input to its scan output
@@ -177,7 +204,8 @@ foreach members $chains {
     set previous $flop
   }
 
-  # Drive the scan output through a buffer in place of its tie cell
+  # Drive the scan output from the chain's last register in place of its tie
+  # cell. The detail stage buffers it at the pin with the other outputs.
   set output_net [[$block findBTerm "$scan_out_ports\[$chain\]"] getNet]
   foreach iterm [$output_net getITerms] {
     set driver [$iterm getInst]
@@ -192,9 +220,8 @@ foreach members $chains {
       odb::dbInst_destroy $driver
     }
   }
-  set buffer [add_cell $scan_out_buffer "scan_out_buffer_$chain" [lindex $previous 0]]
-  [$buffer findITerm A] connect $source
-  [$buffer findITerm X] connect $output_net
+  [$block findBTerm "$scan_out_ports\[$chain\]"] connect $source
+  odb::dbNet_destroy $output_net
 
   set first [[lindex $members 0 0] getName]
   set last [[lindex $previous 0] getName]

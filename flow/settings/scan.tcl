@@ -7,7 +7,6 @@ set scan_out_ports scan_out
 
 # Lockup latch between the clock trees, open while its clock is low
 set lockup_master sg13g2_dllrq_1
-set scan_out_buffer sg13g2_buf_2
 
 # Width of the strips that the chains follow, up one strip and down the next
 set scan_strip_width 100.0

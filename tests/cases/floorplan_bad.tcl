@@ -38,13 +38,7 @@ odb::dbBox_create $pin $layer [expr {[$die xMax] - 800}] $y [$die xMax] [expr {$
 puts "floorplan_bad: pt_in_valid moved to the east edge"
 
 # Cut the scan output of chain 0 off its last register
-set net [[$block findBTerm "scan_out\[0\]"] getNet]
-foreach iterm [$net getITerms] {
-  if {[$iterm isOutputSignal]} {
-    set buffer [$iterm getInst]
-    [$buffer findITerm A] disconnect
-    puts "floorplan_bad: [$buffer getName] disconnected"
-  }
-}
+[$block findBTerm "scan_out\[0\]"] disconnect
+puts "floorplan_bad: scan_out\[0\] disconnected"
 
 write_db $::env(BAD_ODB)
