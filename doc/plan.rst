@@ -190,15 +190,61 @@ synchronizer. The scan ports stand in the RTL with ``scan_out`` tied low, and
 each scan output is driven through a sg13g2_buf_2 once the chains are
 stitched.
 
-The clock trees keep the Liberty's fanout limit of 8 on every clock net,
-with leaves of at most 8 registers and a buffer every 100 um on the upper
-levels. After the tree of run 6, ``clk`` reaches its registers between 2.59
-and 3.60 ns at the slow corner (mean 2.91 ns) and ``ring_clk`` between 1.55
-and 2.00 ns. In ``shift`` the paths between the two trees are timed for hold,
-and run 8 failed them by up to 1.40 ns. The clock tree stage therefore
-delays the ``ring_clk`` tree at its root until its mean insertion delay is
-within 0.1 ns of the ``clk`` tree's at the slow corner, and repairs hold with
-the ``shift`` constraints as well. The result is measured at sign-off.
+Clock trees
+~~~~~~~~~~~
+
+Port budgets count from the mean clock arrival at the registers, and sign-off
+holds every register on a port path within 500 ps of that mean (3% of the
+period with macros, or 500 ps) at every corner. A register-to-register stage
+loses whatever skew its capture clock is early. The trees are therefore built
+for a small spread of arrivals at every register and SRAM clock pin, gated or
+not, with a few hundred picoseconds as the aim at the slow corner, and for a
+short insertion delay, since the derates grow with it.
+
+Run 12 built ``clk`` with a buffer every 100 um on the upper levels. Its
+registers saw arrivals from 2.79 to 5.12 ns at the slow corner (mean
+3.81 ns). Three faults of the tree's shape caused that spread:
+
+- The 811 ungated registers, in the west strip and the east column, were one
+  net, whose tree was rooted near the die's centre. Leaf clusters in the west
+  strip hung on branches that ran out to the east column and back, 14 or 15
+  buffers deep.
+- The clock gates stood where placement left them, up to 630 um from their
+  registers, and each gate's tree started from there.
+- The configuration copy gate clocked bits in the west strip, band B and the
+  east column from one leaf net.
+
+The clock stage (``flow/cts.tcl``, settings in ``flow/settings/cts.tcl``)
+prepares the sinks before the tree builder runs:
+
+1. Each clock gate gets a copy in every other region where it clocks at
+   least 8 registers, with the same clock, enable and test enable. The
+   regions are the west strip, the east column and the bands on either side
+   of the center SRAM rows.
+2. Every clock gate stands at the centre of its registers.
+3. The ungated registers of each clock port are split by region, and each
+   group is driven by a sg13g2_buf_16 at its centre.
+
+The tree builder then builds a top tree from the port to the clock gates, the
+region buffers and the 24 SRAM clock pins, and a tree below each gate and
+region buffer. Leaves take at most 8 registers within 60 um, for the
+Liberty's fanout limit of 8, and the upper levels have a buffer (sg13g2_buf_4,
+_8 or _16) every 150 um. At 200 um and more, the builder hung up to 32 leaf
+clusters of a compact gated net on one buffer, over the fanout limit. The builder balances the latency of every branch
+against the longest with delay buffers, so the gated and ungated registers
+and the SRAM clock pins are balanced against each other, and a port
+register is at the mean like any other. The tree builder's estimate is
+checked on the routed design by the project's clock tree script, whose
+figures are in the README.
+
+In ``shift`` the paths between the two trees are timed for hold, and run 8
+failed them by up to 1.40 ns. The clock tree stage therefore delays the
+``ring_clk`` tree at its root until its mean insertion delay is within 0.1 ns
+of the ``clk`` tree's at the slow corner, and repairs hold with the ``shift``
+constraints as well.
+
+Resets and crossings
+~~~~~~~~~~~~~~~~~~~~
 
 Each domain has its own reset through its own ``reset_sync``. A reset of one
 domain alone is specified in the interface specification, section Clocks and
@@ -304,20 +350,19 @@ rows, which gives 10.5 um. The two logic bands share the remaining
 Every macro faces its pin edge to a band, and no pin edge faces another
 macro. In R0 the pins are on the bottom edge and face south, and in MX they
 face north. The table gives the places of run 4's floorplan, and the units
-that the fences of run 11 put in each region.
+that the fences of run 13 put in each region.
 
 ================  ================  ================  ==================================================
 Region            x (um)            y (um)            Contents
 ================  ================  ================  ==================================================
 North row         500 to 2,648      1,318 to 1,455    Three SRAMs, R0, pins south
-Band B            500 to 2,648      870 to 1,318      Interpolator and timing loop, carrier loop,
-                                                      correlator, write ports of the six SRAMs
-                                                      facing it, their configuration bits
+Band B            500 to 2,648      870 to 1,318      Timing loop, carrier loop and correlator regions,
+                                                      write port strips of the six SRAMs facing it
 Center upper row  500 to 2,648      733 to 870        Three SRAMs, MX, pins north
 Center lower row  500 to 2,648      586 to 723        Three SRAMs, R0, pins south, back to back with
                                                       the upper row
-Band A            500 to 2,648      137 to 586        Write ports of the six SRAMs facing it, room
-                                                      for ECOs
+Band A            500 to 2,648      137 to 586        Write port strips of the six SRAMs facing it,
+                                                      room for ECOs
 South row         500 to 2,648      0 to 137          Three SRAMs, MX, pins north
 West strip        0 to 500          0 to 1,455        Input register and slice, RRC filter, ring node
                                                       and registers, ``config_cdc``, raw bus corridor
@@ -326,14 +371,10 @@ East column       2,648 to 2,912    0 to 1,455        ``capture_ctrl``, skid buf
                                                       registers
 ================  ================  ================  ==================================================
 
-The two bands take 2 x 2,148.5 x 448.5 um (1.93 mm2), the west strip
-0.73 mm2 and the east column 0.38 mm2. That is 3.04 mm2 for 0.63 mm2 of
-cells, about 21% on average, which leaves the wide adder trees of the filter
-and the correlator room for their wires. The 20 um gaps between macros and
-the gap between the center rows are blocked for placement, with a 10 um
-keep-out around every SRAM. The west strip and the east column join the two
-bands at their ends, so no net has to cross a macro row as long as each unit
-stays in its region.
+The 20 um gaps between macros and the gap between the center rows are
+blocked for placement, with a 10 um keep-out around every SRAM. The west
+strip and the east column join the two bands at their ends, so no net has to
+cross a macro row as long as each unit stays in its region.
 
 Metal1 to Metal4 are blocked over the SRAMs, and Metal5 runs horizontally, so
 a net from one side of a macro row to the other must run through a gap
@@ -344,26 +385,56 @@ the center rows. Their detours were the worst paths on the global routes
 (run 7) and most of the setup, slew and capacitance failures of the first
 two sign-off runs (runs 8 and 9).
 
-Global placement therefore fences each unit to its region
-(``flow/fences.tcl``, with the lists in ``flow/settings/place.tcl``): the
-west strip, band B and the east column are exclusive regions, and band A
-takes what is left, that is the write ports of banks 0 to 5 and the few
-cells of the top level. The configuration register bits stand with their
-consumers: loop gains, sync word, mask and threshold in band B, lengths and
-enable in the east column, the rest in the west strip with ``config_cdc``.
-The fences hold during global placement only; repair and legalization then
-place new cells freely. Synthesis maps each unit on its own and flattens
-the netlist at the end, so that every cell keeps its instance path for the
-fences. On the global routes of the fenced design the worst setup slack
-before repair is -0.77 ns, against -6.22 ns for the same RTL mapped flat and
-placed without fences (run 11).
+Global placement therefore fences each unit to a region of its own
+(``flow/fences.tcl``, with the lists in ``flow/settings/place.tcl``). All
+fences are exclusive, hold during global placement only, and leave repair and
+legalization free to place new cells. Synthesis maps each unit on its own and
+flattens the netlist at the end, so that every cell keeps its instance path
+for the fences.
 
-The plan's estimate of 21% for the bands did not hold: with the placer's
-padding, band B holds the loops, the correlator and the write ports of six
-banks at 50% of its area, and each unit spreads along the band. Moving the
-correlator to band A (run 11) left the loops' stages 1.4 mm apart and was
-worse at placement, so band A keeps only the write ports of its banks and
-the room for ECOs.
+Run 12 fenced the interpolator, both loops, the correlator and six write
+ports to the whole of band B. With the placer's padding that band was 50%
+full, each unit spread along its 2.1 mm, and the interpolator's
+``mu_delayed`` to ``y_i`` paths were at -0.8 ns after routing. The units of
+band B therefore get compact regions, laid out from the west end of the band
+in the order of the data flow, so that each loop's stages sit together and
+the filter in the west strip feeds the interpolator across the strip's edge:
+
+1. The timing loop region holds the interpolator and the timing loop, whose
+   ``mu`` returns to the interpolator.
+2. The carrier loop region holds the rotator, phase detector, loop filter and
+   NCO.
+3. The correlator region holds the window, the grouped sums and the compare,
+   whose event goes on to the east column.
+
+Each region spans the height of band B less the write port strips, and its
+width is its cells' area at synthesis and scan insertion divided by a density
+of 0.45 and by that height. At the global placer's target density of 0.60,
+0.45 leaves room for its padding of one site on each side of a cell. The
+configuration register bits stand with their consumers: loop gains in their
+loop's region, sync word, mask and threshold in the correlator's, lengths and
+enable in the east column, the rest in the west strip with ``config_cdc``.
+
+=================  ==========  ==========  ================  ==========
+Region             Cells       Cell area   x (um)            Width (um)
+=================  ==========  ==========  ================  ==========
+Timing loop        9,945       0.111 mm2   519 to 1,157      638
+Carrier loop       5,431       0.059 mm2   1,157 to 1,495    338
+Correlator         7,530       0.112 mm2   1,495 to 2,137    642
+=================  ==========  ==========  ================  ==========
+
+The regions run from y = 912 to 1,300 um (388 um), and together take 1,617 um
+of the band's 2,149 um. The east end of band B and all of band A outside the
+write port strips stay free for repair buffers and the ECO cells. Band A
+stays free of units because a unit there reaches the others only through the
+macro gaps or round a row end: moving the correlator to band A left the
+loops' stages 1.4 mm apart and was worse at placement (run 11).
+
+Each write port (enable, address and data registers, the clock gate and the
+macro's tie cells, 336 cells) takes a strip 20 um deep along its own macro's
+pin edge, beyond the 10 um keep-out, so that the hold cells and registers of
+a bank sit between its macro and the broadcast. A strip is 34% full at
+placement.
 
 The raw bus runs in a corridor at x = 190 to 436 um of the west strip, where
 no macro stands. The first stage's registers sit at the south edge and the
