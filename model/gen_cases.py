@@ -2,6 +2,7 @@
 """Write the trigger path test cases into tests/cases/."""
 
 import argparse
+import copy
 import math
 import os
 import sys
@@ -77,6 +78,9 @@ class Case:
     frequency: float = 0.0004
     phase: float = 0.6
     noise: float = 0.03
+    amplitude: float = 3000.0
+    coef_peak: int = 0
+    threshold: int = DEFAULT_THRESHOLD
 
 
 CASES = [
@@ -87,10 +91,22 @@ CASES = [
     Case("early", "sync word at the start of the stream, before a record can qualify",
          3000, [0, 1400], seed=13, frequency=0.0002),
     Case("short", "short stream with one sync word", 1000, [500], seed=14),
+    Case("loud", "loud stream that clips the slice, with soft symbols near their clamp",
+         900, [150, 450, 750], seed=43, amplitude=10000.0, coef_peak=80, threshold=2000000),
 ]
 
 
-def make_words(case, config, amplitude=3000.0, rolloff=0.35):
+def case_config(case, taps):
+    """Configuration of a case: the defaults, or smaller coefficients and another threshold."""
+    config = tp.Config(taps=taps, threshold=case.threshold)
+    if case.coef_peak:
+        config.coef = coefficients(taps, 0.35, case.coef_peak)
+    return config
+
+
+def make_words(case, config, amplitude=None, rolloff=0.35):
+    if amplitude is None:
+        amplitude = case.amplitude
     rng = np.random.default_rng(case.seed)
     symbols = ((rng.integers(0, 2, case.symbols) * 2 - 1)
                + 1j * (rng.integers(0, 2, case.symbols) * 2 - 1))
@@ -136,20 +152,46 @@ def write_case(directory, case, config, words, result):
             out.write(f"{value:08x} // {note}\n")
 
 
+def check_levels(case, config, words, result):
+    """Check that a threshold at each event's magnitude, or one above, keeps just the events that reach it.
+
+    The testbench's levels run relies on this, because it expects no event outside the case's list.
+    """
+    event_samples = result.symbol_advances + 6
+    magnitudes = [int(result.magnitude[np.nonzero(event_samples == n)[0][0]]) for n in result.events]
+    events = [int(n) for n in result.events]
+    for level in sorted(set(magnitudes)):
+        for threshold in (level, level + 1):
+            trial = copy.copy(config)
+            trial.threshold = threshold
+            found = [int(n) for n in tp.run(words, trial).events]
+            wanted = [n for n, magnitude in zip(events, magnitudes) if magnitude >= threshold]
+            if found != wanted:
+                extra = sorted(set(found) ^ set(wanted))
+                print(f"{case.name}: FAIL threshold {threshold} gives {len(found)} events, expected {len(wanted)}, "
+                      f"first difference at sample {extra[0]}")
+                return 1
+    print(f"{case.name}: {2 * len(set(magnitudes))} thresholds keep just the events that reach them")
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--taps", type=int, default=11, choices=(11, 13, 15))
     parser.add_argument("--out", default=os.path.join(os.path.dirname(__file__), "..", "tests", "cases"))
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)
-    config = tp.Config(taps=args.taps, threshold=DEFAULT_THRESHOLD)
+    failed = 0
     for case in CASES:
+        config = case_config(case, args.taps)
         words = make_words(case, config)
         result = tp.run(words, config)
         write_case(args.out, case, config, words, result)
         events = ", ".join(str(int(n)) for n in result.events)
         print(f"{case.name}: {len(words)} samples, events at {events}")
+        failed += check_levels(case, config, words, result)
+    return 1 if failed else 0
 
 
 if __name__ == "__main__":
-    main()
+    sys.exit(main())
