@@ -29,6 +29,8 @@ module elblag_trig_tb;
   localparam int STALL_SETTLE_EDGES = 32;
   localparam int DRAIN_START_LIMIT = 64;
   localparam int RING_REPLY_LIMIT = 12;
+  localparam int BOUNDARY_POST = 12;
+  localparam int BOUNDARY_DELAY_MAX = 48;
 
   // Three-valued expectations
   localparam int NO = 0;
@@ -254,7 +256,7 @@ module elblag_trig_tb;
   logic [31:0] case_config [CONFIG_WORDS];
   bit case_event [CASE_DEPTH];
   string case_name = "";
-  string case_dir = "tests/cases";
+  string case_dir = "";
   int case_length = 0;
   int case_events [$];
   logic [31:0] case_magnitudes [$];
@@ -264,6 +266,18 @@ module elblag_trig_tb;
   logic [31:0] case_mask;
   logic [31:0] case_threshold;
   logic [31:0] case_gains;
+
+  // Cases of the source tree that holds this bench, so that a patched copy reads its own
+  function automatic string default_case_dir();
+    string file;
+    file = `__FILE__;
+    for (int i = file.len() - 1; i >= 0; i--) begin
+      if (file[i] == "/") begin
+        return {file.substr(0, i), "../tests/cases"};
+      end
+    end
+    return "../tests/cases";
+  endfunction
 
   task automatic load_case(input string name);
     int count;
@@ -495,12 +509,23 @@ module elblag_trig_tb;
     return YES;
   endfunction
 
+  // Whether the samples of a record with this PRE_LENGTH were stored without a gap
+  function automatic int window_state(input int index, input logic [31:0] pre_length);
+    int start;
+    start = index - LATENCY - effective_pre(pre_length);
+    if (start < 0 || unstored_sure_max >= start) begin
+      return NO;
+    end
+    if (unstored_maybe_max >= start) begin
+      return EITHER;
+    end
+    return YES;
+  endfunction
+
   // Qualification of an event at sample index, apart from the busy rule
   function automatic int qualify(input int index);
     int enabled;
     int window;
-    int pre;
-    int start;
     if (!config_known(REG_CONTROL)) begin
       enabled = EITHER;
     end else begin
@@ -509,15 +534,7 @@ module elblag_trig_tb;
     if (!config_known(REG_PRE_LENGTH)) begin
       window = EITHER;
     end else begin
-      pre = effective_pre(active_config[REG_PRE_LENGTH]);
-      start = index - LATENCY - pre;
-      if (start < 0 || unstored_sure_max >= start) begin
-        window = NO;
-      end else if (unstored_maybe_max >= start) begin
-        window = EITHER;
-      end else begin
-        window = YES;
-      end
+      window = window_state(index, active_config[REG_PRE_LENGTH]);
     end
     return both(both(enabled, loaded_state), window);
   endfunction
@@ -525,12 +542,26 @@ module elblag_trig_tb;
   // Start of an accepted record
   function automatic void open_record(input int trigger);
     int last;
+    logic [31:0] pre_length;
+    logic [31:0] post_length;
+    pre_length = active_config[REG_PRE_LENGTH];
+    post_length = active_config[REG_POST_LENGTH];
+
+    // A trigger inside a transfer took the old image or the new one whole. Where only the new
+    // PRE_LENGTH can qualify the event, the trigger shows that the record has the new lengths.
     if (!config_known(REG_PRE_LENGTH) || !config_known(REG_POST_LENGTH)) begin
-      fail("bench error: record lengths were changing at a trigger");
+      if (window_state(trigger + LATENCY, active_config[REG_PRE_LENGTH]) == NO
+          && window_state(trigger + LATENCY, ring_shadow[REG_PRE_LENGTH]) == YES) begin
+        pre_length = ring_shadow[REG_PRE_LENGTH];
+        post_length = ring_shadow[REG_POST_LENGTH];
+        note($sformatf("trigger sample %0d qualified by the PRE_LENGTH in transfer, %0d", trigger, pre_length));
+      end else begin
+        fail("bench error: record lengths were changing at a trigger");
+      end
     end
     rec_trigger = trigger;
-    rec_pre = effective_pre(active_config[REG_PRE_LENGTH]);
-    rec_post = effective_post(rec_pre, active_config[REG_POST_LENGTH]);
+    rec_pre = effective_pre(pre_length);
+    rec_post = effective_post(rec_pre, post_length);
     rec_first = trigger - rec_pre;
     rec_length = rec_pre + rec_post + 1;
     rec_beats = 0;
@@ -1488,13 +1519,13 @@ module elblag_trig_tb;
     ring_write(REG_POST_LENGTH, post);
   endtask
 
-  // Feed the case from sample index 0
-  task automatic play_case(input int percent, input int stop_index = -1);
+  // Feed the case from sample index 0, or on from where it stopped
+  task automatic play_case(input int percent, input int stop_index = -1, input bit resume = 1'b0);
     longint limit;
-    if (next_index != 0) begin
+    if (next_index != (resume ? case_position : 0)) begin
       fail("bench error: a case must start at sample 0");
     end
-    note($sformatf("play case %s at %0d%% valid%s", case_name, percent,
+    note($sformatf("%s case %s at %0d%% valid%s", resume ? "resume" : "play", case_name, percent,
                    stop_index >= 0 ? $sformatf(", up to sample %0d", stop_index) : ""));
     valid_percent = percent;
     feed_mode = FEED_CASE;
@@ -1620,6 +1651,12 @@ module elblag_trig_tb;
       fail($sformatf("%0d records in all, expected %0d", record_count, 5 + 2));
     end
     check_status("writer held");
+
+    // Write ones in bits 2:0 of other registers, which must leave WRITER_HELD set
+    ring_write(REG_SYNC_MASK, ring_shadow[REG_SYNC_MASK]);
+    ring_write(REG_COEF_LO, ring_shadow[REG_COEF_LO]);
+    wait_ring_cycles(CLEAR_RING_CYCLES);
+    check_status("WRITER_HELD kept through writes of ones to other registers");
     clear_sticky(32'h1);
     check_status("WRITER_HELD cleared");
   endtask
@@ -2170,6 +2207,54 @@ module elblag_trig_tb;
     end
     check_status("lengths kept per record");
     check_all_registers("after the ring reset");
+    run_length_boundary();
+  endtask
+
+  // Move a PRE_LENGTH write later, one clk cycle at a time, until the event's own sample takes it.
+  // The old value cannot qualify the event and the new one can, so the first trigger comes from the
+  // cycle in which the new image arrives, and its record must have the new lengths throughout.
+  task automatic run_length_boundary();
+    int event_index;
+    int old_pre;
+    int new_pre;
+    int first_delay;
+    realtime previous_write;
+    load_case("early");
+    event_index = case_events[0];
+    old_pre = event_index - LATENCY + 1;
+    new_pre = event_index - LATENCY - 20;
+    configure_case(old_pre, BOUNDARY_POST, 1'b1);
+    first_delay = -1;
+    for (int delay = 0; delay <= BOUNDARY_DELAY_MAX && first_delay < 0; delay++) begin
+      ring_write(REG_PRE_LENGTH, old_pre);
+      restart_main();
+
+      // Stop one short, because the sample planned at the stop is still accepted
+      play_case(100, event_index - 1);
+      previous_write = write_time;
+      fork
+        ring_write(REG_PRE_LENGTH, new_pre);
+        begin
+          while (write_time == previous_write) begin
+            @(main_tick);
+          end
+          wait_cycles(delay);
+          play_case(100, event_index + BOUNDARY_POST + 40, 1'b1);
+        end
+      join
+      wait_quiet();
+      if (trigger_count != 0) begin
+        first_delay = delay;
+        note($sformatf("PRE_LENGTH %0d first qualifies the event when it is written %0.1f ns before its sample",
+                       new_pre, sample_time - write_time));
+        check_status("PRE_LENGTH arriving with the event");
+      end
+    end
+    if (first_delay == 0) begin
+      fail("bench error: the first delay already triggered, so the boundary was not crossed");
+    end else if (first_delay < 0) begin
+      fail($sformatf("PRE_LENGTH %0d never qualified the event", new_pre));
+    end
   endtask
 
 
@@ -2236,6 +2321,7 @@ module elblag_trig_tb;
   task automatic run_levels();
     run_levels_of("close");
     run_levels_of("stream");
+    run_levels_of("loud");
   endtask
 
   // Watchdog
@@ -2250,7 +2336,9 @@ module elblag_trig_tb;
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
-    void'($value$plusargs("case_dir=%s", case_dir));
+    if (!$value$plusargs("case_dir=%s", case_dir)) begin
+      case_dir = default_case_dir();
+    end
     keep_going = $test$plusargs("keep_going");
     random_state = random_state ^ (32'(seed) * 32'h9E37_79B9);
     if (random_state == 0) begin
