@@ -1,16 +1,20 @@
-# Bank read proof
+# Bank read and bank range proofs
 #
 # The proof task must pass. The broken task runs the same property on a copy
 # of capture_ctrl with broken_read_advance.patch applied (the read position
 # advances one cycle late, so two issues in a row read the same bank), and it
 # passes only if the solver finds that failure.
+#
+# The range proof shows that every bank number stays below 12, so the read
+# enables of banks 4 to 7 never depend on bit 3 of the read bank. Its broken
+# task applies tests/cases/bank_range_bad.patch and must fail.
 
 BUILD := ../build/formal
 SBY_JOBS := 2
 
-.PHONY: all proof cover broken clean
+.PHONY: all proof cover broken range range-broken clean
 
-all: proof cover broken
+all: proof cover broken range range-broken
 
 proof:
 	@echo "formal: proving that no bank is read in two consecutive cycles"
@@ -28,6 +32,22 @@ broken: $(BUILD)/capture_ctrl.sv
 	@echo "formal: checking that the broken copy fails"
 	sby -f -d $(BUILD)/bank_read_broken bank_read.sby broken
 	@grep -q "^FAIL" $(BUILD)/bank_read_broken/status || { echo "formal: broken copy was not caught"; exit 1; }
+
+range:
+	@echo "formal: proving that every bank number stays below 12"
+	mkdir -p $(BUILD)
+	sby -f -d $(BUILD)/bank_range_proof bank_range.sby proof
+	@grep -q "^PASS" $(BUILD)/bank_range_proof/status || { echo "formal: range proof did not pass"; exit 1; }
+
+range-broken: $(BUILD)/bank_range/capture_ctrl.sv
+	@echo "formal: checking that the broken range copy fails"
+	sby -f -d $(BUILD)/bank_range_broken bank_range.sby broken
+	@grep -q "^FAIL" $(BUILD)/bank_range_broken/status || { echo "formal: broken range copy was not caught"; exit 1; }
+
+$(BUILD)/bank_range/capture_ctrl.sv: ../rtl/capture_ctrl.sv ../tests/cases/bank_range_bad.patch
+	mkdir -p $(@D)
+	cp ../rtl/capture_ctrl.sv $@
+	patch --no-backup-if-mismatch $@ ../tests/cases/bank_range_bad.patch
 
 $(BUILD)/capture_ctrl.sv: ../rtl/capture_ctrl.sv broken_read_advance.patch
 	mkdir -p $(BUILD)
