@@ -64,3 +64,129 @@ eco1-rounding-test: eco1-src
 # Synthesize the base and both revisions and time the loop filter stage
 eco-sizing: eco1-src eco2-src
 	bash eco/sizing.sh
+
+# ECO stages on the routed databases
+#
+# ECO 1 starts from the base's final database and parasitics, and ECO 2 from
+# those of ECO 1. Each revision has the stages of the base under
+# build/ecoN/flow, each content-stamped with its log and run time: synth
+# (flow/synth.tcl on the patched RTL), stage_before (the loop filter stage
+# on the start database), eco (patch, placement and routing), final
+# (flow/finish.tcl), stage_after, and the views in build/views/.
+ECO_BASE_FLOW ?= build/flow
+ECO_OPENROAD := openroad -no_init -no_splash -threads 4 -exit
+ECO_SIGNOFF_FLAGS ?= --record
+ECO_ODB = build/$(1)/flow/$(2)/$(DESIGN).odb
+
+.PHONY: eco1 eco2 eco1-views eco2-views eco1-signoff eco2-signoff ci-eco
+
+eco1: build/eco1/flow/stage_before/stage.rpt build/eco1/flow/final/$(DESIGN).gds build/eco1/flow/stage_after/stage.rpt
+eco2: build/eco2/flow/stage_before/stage.rpt build/eco2/flow/final/$(DESIGN).gds build/eco2/flow/stage_after/stage.rpt
+eco1-views: build/views/$(DESIGN)_eco1/views.done
+eco2-views: build/views/$(DESIGN)_eco2/views.done
+
+eco1_start_odb := $(ECO_BASE_FLOW)/final/$(DESIGN).odb
+eco1_start_spef := $(ECO_BASE_FLOW)/final/$(DESIGN).spef
+eco2_start_odb := build/eco1/flow/final/$(DESIGN).odb
+eco2_start_spef := build/eco1/flow/final/$(DESIGN).spef
+
+# The start databases come with the GDS of the revision before. The base is
+# built by the flow only where ECO 1 starts from this checkout's own build.
+ifeq ($(ECO_BASE_FLOW),$(FLOW_DIR))
+$(eco1_start_odb) $(eco1_start_spef): $(FINAL_GDS) ;
+endif
+$(eco2_start_odb) $(eco2_start_spef): build/eco1/flow/final/$(DESIGN).gds ;
+
+# Stages of one revision: $(1) is eco1 or eco2
+define eco_stages
+
+# RTL list of the patched copy, in the order that design.json gives
+build/$(1)/flow/rtl_files.txt: build/$(1)/src/.applied design.json
+	@mkdir -p $$(@D)
+	@python3 -c 'import json, sys; print("\n".join(f.replace("rtl/", sys.argv[1] + "/", 1) for f in json.load(open("design.json"))["files"]))' build/$(1)/src/rtl > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+# Design description of the revision for its sign-off configuration
+build/$(1)/design.json: build/$(1)/src/.applied design.json eco/design_json.py
+	python3 eco/design_json.py design.json build/$(1)/src > $$@
+
+# Synthesis of the patched RTL with the flow's own script. It follows the
+# content of the copy's RTL alone, so that an edit of a document or a test
+# does not synthesize and route the revision again.
+$(1)_rtl := $$(patsubst rtl/%,build/$(1)/src/rtl/%,$$(RTL_FILES))
+$$($(1)_rtl): build/$(1)/src/.applied ;
+
+build/$(1)/flow/synth/inputs.sha: build/$(1)/flow/rtl_files.txt $$($(1)_rtl) flow/synth.tcl flow/synth.abc flow/settings.tcl flow/settings/synth.tcl FORCE
+	$$(stamp)
+
+build/$(1)/flow/synth/$(DESIGN).synth.v: build/$(1)/flow/synth/inputs.sha
+	$$(call run_stage,synth,FLOW_DIR=build/$(1)/flow $(YOSYS) -c flow/synth.tcl)
+
+# Loop filter stage slack on the start database
+build/$(1)/flow/stage_before/inputs.sha: $$($(1)_start_odb) $$($(1)_start_spef) eco/stage_slack.tcl eco/settings.tcl $(FLOW_COMMON) FORCE
+	$$(stamp)
+
+build/$(1)/flow/stage_before/stage.rpt: build/$(1)/flow/stage_before/inputs.sha
+	$$(call run_stage,stage_before,STAGE_ODB=$$($(1)_start_odb) STAGE_SPEF=$$($(1)_start_spef) STAGE_REPORT=$$@.new $(ECO_OPENROAD) eco/stage_slack.tcl)
+	@mv $$@.new $$@
+	@grep "^FIGURE" $$(@D)/stage_before.log
+
+# Patch, placement and routing of the changed nets
+build/$(1)/flow/eco/inputs.sha: $$($(1)_start_odb) build/$(1)/flow/synth/$(DESIGN).synth.v eco/eco.tcl eco/patch.py eco/settings.tcl flow/settings/place.tcl flow/settings/route.tcl flow/settings/finish.tcl flow/settings/scan.tcl flow/settings/floorplan.tcl $(FLOW_COMMON) FORCE
+	$$(stamp)
+
+$$(call ECO_ODB,$(1),eco): build/$(1)/flow/eco/inputs.sha
+	$$(call run_stage,eco,FLOW_DIR=build/$(1)/flow ECO_NAME=$(1) ECO_START_ODB=$$($(1)_start_odb) ECO_SYNTH=build/$(1)/flow/synth/$(DESIGN).synth.v $(ECO_OPENROAD) eco/eco.tcl)
+
+# Final database, DEF, netlist, parasitics and GDS by the base's finish
+# script, which reads the postroute checkpoint: here the ECO's database
+build/$(1)/flow/final/inputs.sha: $$(call ECO_ODB,$(1),eco) flow/finish.tcl flow/stream.py flow/settings/finish.tcl $(FLOW_COMMON) FORCE
+	$$(stamp)
+
+build/$(1)/flow/final/$(DESIGN).gds: build/$(1)/flow/final/inputs.sha
+	@mkdir -p build/$(1)/flow/postroute
+	@ln -sfn ../eco/$(DESIGN).odb build/$(1)/flow/postroute/$(DESIGN).odb
+	$$(call run_stage,finish,FLOW_DIR=build/$(1)/flow QT_QPA_PLATFORM=offscreen $(ECO_OPENROAD) flow/finish.tcl)
+
+# Loop filter stage slack on the ECO's own database
+build/$(1)/flow/stage_after/inputs.sha: build/$(1)/flow/final/$(DESIGN).gds eco/stage_slack.tcl eco/settings.tcl $(FLOW_COMMON) FORCE
+	$$(stamp)
+
+build/$(1)/flow/stage_after/stage.rpt: build/$(1)/flow/stage_after/inputs.sha
+	$$(call run_stage,stage_after,STAGE_ODB=$$(call ECO_ODB,$(1),final) STAGE_SPEF=build/$(1)/flow/final/$(DESIGN).spef STAGE_REPORT=$$@.new $(ECO_OPENROAD) eco/stage_slack.tcl)
+	@mv $$@.new $$@
+	@grep "^FIGURE" $$(@D)/stage_after.log
+
+# Hand-off views by the base's views script, one session for each corner and mode
+build/views/$(DESIGN)_$(1)/inputs.sha: build/$(1)/flow/final/$(DESIGN).gds flow/views.tcl flow/settings/finish.tcl $(FLOW_COMMON) constraints/shift.sdc FORCE
+	$$(stamp)
+
+build/views/$(DESIGN)_$(1)/views.done: build/views/$(DESIGN)_$(1)/inputs.sha
+	$$(call run_stage,views_slow,FLOW_DIR=build/$(1)/flow VIEW=slow VIEWS_DIR=$$(@D) $(ECO_OPENROAD) flow/views.tcl)
+	$$(call run_stage,views_typ,FLOW_DIR=build/$(1)/flow VIEW=typ VIEWS_DIR=$$(@D) $(ECO_OPENROAD) flow/views.tcl)
+	$$(call run_stage,views_fast,FLOW_DIR=build/$(1)/flow VIEW=fast VIEWS_DIR=$$(@D) $(ECO_OPENROAD) flow/views.tcl)
+	$$(call run_stage,views_func,FLOW_DIR=build/$(1)/flow VIEW=func VIEWS_DIR=$$(@D) $(ECO_OPENROAD) flow/views.tcl)
+	$$(call run_stage,views_shift,FLOW_DIR=build/$(1)/flow VIEW=shift VIEWS_DIR=$$(@D) $(ECO_OPENROAD) flow/views.tcl)
+	cp build/$(1)/flow/final/$(DESIGN).gds $$(@D)/$(DESIGN).gds
+	@touch $$@
+
+# Sign-off of the revision, then the project's own checks on its database
+$(1)-signoff: $(1) $(1)-views build/$(1)/design.json
+	@status=0; \
+	$(SIGNOFF) run signoff/$(DESIGN)_$(1).toml -D base=$(ECO_BASE_FLOW) $(ECO_SIGNOFF_FLAGS) --out build/signoff/$(DESIGN)_$(1) || status=1; \
+	for check in check-scan-shift check-clock-tree check-targets; do \
+	  echo "$(1)-signoff: running make $$$$check"; \
+	  $(MAKE) --no-print-directory $$$$check CHECK_ODB=$$(call ECO_ODB,$(1),final) CHECK_CHAINS=build/$(1)/flow/eco/scan_chains.rpt \
+	    CHECK_SPEF_SLOW=build/views/$(DESIGN)_$(1)/$(DESIGN)_slow.spef CHECK_SPEF_FAST=build/views/$(DESIGN)_$(1)/$(DESIGN)_fast.spef \
+	    || { echo "$(1)-signoff: $$$$check failed"; status=1; }; \
+	done; \
+	exit $$$$status
+endef
+
+$(eval $(call eco_stages,eco1))
+$(eval $(call eco_stages,eco2))
+
+# Sign-off checks of both revisions that need only the sources, for CI
+ci-eco: build/eco1/design.json build/eco2/design.json
+	$(SIGNOFF) run signoff/$(DESIGN)_eco1.toml --only lock,design,bench --out build/signoff/ci_eco1
+	$(SIGNOFF) run signoff/$(DESIGN)_eco2.toml --only lock,design,bench --out build/signoff/ci_eco2
