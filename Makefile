@@ -18,7 +18,7 @@ FLOW_COMMON := flow/settings.tcl flow/load.tcl constraints/func.sdc
 SYNTH_V := $(FLOW_DIR)/synth/$(DESIGN).synth.v
 stage_odb = $(FLOW_DIR)/$(1)/$(DESIGN).odb
 
-.PHONY: synth floorplan scan grid place detail image unit-map ci-flow early check-flow check-floorplan test-check-floorplan clean FORCE
+.PHONY: synth floorplan scan grid place detail image unit-map buffer-causes ci-flow early check-flow check-floorplan test-check-floorplan clean FORCE
 
 synth: $(SYNTH_V)
 floorplan: $(call stage_odb,floorplan)
@@ -106,7 +106,7 @@ $(call stage_odb,cts): $(FLOW_DIR)/cts/inputs.sha
 route: $(call stage_odb,postroute)
 
 # Global routing, antennas and fill
-$(FLOW_DIR)/global_route/inputs.sha: $(call stage_odb,cts) flow/global_route.tcl flow/settings/route.tcl flow/settings/place.tcl $(FLOW_COMMON) FORCE
+$(FLOW_DIR)/global_route/inputs.sha: $(call stage_odb,cts) flow/global_route.tcl flow/settings/route.tcl flow/settings/place.tcl flow/settings/cts.tcl $(FLOW_COMMON) FORCE
 	$(stamp)
 
 $(call stage_odb,global_route): $(FLOW_DIR)/global_route/inputs.sha
@@ -179,6 +179,12 @@ UNIT_MAP_STAGE ?= detail
 unit-map: $(call stage_odb,$(UNIT_MAP_STAGE))
 	UNIT_MAP_STAGE=$(UNIT_MAP_STAGE) $(OPENROAD) flow/unit_map.tcl 2>&1 | grep "^unit_map"
 	python3 flow/unit_map.py $(FLOW_DIR)/$(UNIT_MAP_STAGE)/instances.txt $(FLOW_DIR)/$(UNIT_MAP_STAGE)/units.png
+
+# Buffers and ties by cause, in the database of CAUSES_STAGE
+CAUSES_STAGE ?= final
+
+buffer-causes:
+	CAUSES_ODB=$(FLOW_DIR)/$(CAUSES_STAGE)/$(DESIGN).odb $(OPENROAD) scripts/buffer_causes.tcl 2>&1 | grep "^causes"
 
 # Checks of the placed design for CI
 CHECKS := $(FLOW_DIR)/checks
