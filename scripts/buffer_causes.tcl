@@ -9,7 +9,7 @@ set causes {
   tree        {^(clkbuf_|clkload|delaybuf_|clk_region_|ring_clk_region_|ring_clk_delay_|port_clock_delay_)}
   ports       {^(input|output)}
   fanout      {^fanout}
-  long_wires  {^(max_length|wire)}
+  slew_wires  {^(max_length|wire|load_slew)}
   setup       {^(rebuffer|split|place|gate_clone)}
   hold        {^hold}
   antenna     {^ANTENNA}
@@ -58,7 +58,7 @@ dict for {cause count} $counts {
   incr total $count
 }
 puts [format "causes: %-12s %6d" logic $logic]
-foreach cause {synthesis ports fanout long_wires setup hold tree antenna ties other} {
+foreach cause {synthesis ports fanout slew_wires setup hold tree antenna ties other} {
   if {[dict exists $counts $cause]} {
     puts [format "causes: %-12s %6d" $cause [dict get $counts $cause]]
   }
