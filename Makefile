@@ -106,7 +106,7 @@ $(call stage_odb,cts): $(FLOW_DIR)/cts/inputs.sha
 route: $(call stage_odb,postroute)
 
 # Global routing, antennas and fill
-$(FLOW_DIR)/global_route/inputs.sha: $(call stage_odb,cts) flow/global_route.tcl flow/settings/route.tcl flow/settings/place.tcl flow/settings/cts.tcl $(FLOW_COMMON) FORCE
+$(FLOW_DIR)/global_route/inputs.sha: $(call stage_odb,cts) flow/global_route.tcl flow/settings/route.tcl flow/settings/place.tcl $(FLOW_COMMON) FORCE
 	$(stamp)
 
 $(call stage_odb,global_route): $(FLOW_DIR)/global_route/inputs.sha

@@ -62,20 +62,24 @@ if {$sram_clock_plan eq "early"} {
 }
 
 # Region of a cell for the clock tree: the west strip, the east column, or
-# the band on either side of the center SRAM rows
+# one of the three SRAM columns of the band on either side of the center rows
 source flow/fences.tcl
 set rows [sram_rows]
 proc clock_region {inst} {
   global rows
   lassign [$inst getLocation] x y
-  if {$x < [dict get $rows x_lo]} {
+  set x_lo [dict get $rows x_lo]
+  set x_hi [dict get $rows x_hi]
+  if {$x < $x_lo} {
     return west
-  } elseif {$x > [dict get $rows x_hi]} {
+  } elseif {$x > $x_hi} {
     return east
-  } elseif {$y < [dict get $rows upper_top]} {
-    return band_a
   }
-  return band_b
+  set column [expr {min(2, int(3.0 * ($x - $x_lo) / ($x_hi - $x_lo)))}]
+  if {$y < [dict get $rows upper_top]} {
+    return band_a_$column
+  }
+  return band_b_$column
 }
 
 # Sinks of a net by region, with their centre in database units
