@@ -219,8 +219,8 @@ prepares the sinks before the tree builder runs:
 
 1. Each clock gate gets a copy in every other region where it clocks at
    least 8 registers, with the same clock, enable and test enable. The
-   regions are the west strip, the east column and the bands on either side
-   of the center SRAM rows.
+   regions are the west strip, the east column, and the three SRAM columns
+   of each band, about 700 um wide.
 2. Every clock gate stands at the centre of its registers.
 3. The ungated registers of each clock port are split by region, and each
    group is driven by a sg13g2_buf_16 at its centre.
@@ -233,9 +233,21 @@ _8 or _16) every 150 um. At 200 um and more, the builder hung up to 32 leaf
 clusters of a compact gated net on one buffer, over the fanout limit. The builder balances the latency of every branch
 against the longest with delay buffers, so the gated and ungated registers
 and the SRAM clock pins are balanced against each other, and a port
-register is at the mean like any other. The tree builder's estimate is
-checked on the routed design by the project's clock tree script, whose
-figures are in the README.
+register is at the mean like any other.
+
+The builder balances on its own estimate of the wires. On the global routes
+of run 13 the main clock's registers spread from 2.77 to 3.52 ns at the slow
+corner, where the placement estimate had given 3.04 to 3.47 ns. A second
+balance on the global routes, a buffer at the root of every branch more than
+0.1 ns ahead of the latest, was tried in run 13 and made the worst setup
+slack worse (-0.786 against -0.630 ns), so the tree is left as the builder
+and the sink preparation make it. The project's clock tree script measures
+the routed trees, and its figures are in the README.
+
+A leaf takes at most 8 registers, so ECO 2's new flip-flop joins a leaf with
+fewer than 8, and the ECO cells of ECO 1 are placed at the centre of the
+cells they connect to, inside or beside the carrier loop region, whose
+density of 0.45 leaves room for them.
 
 In ``shift`` the paths between the two trees are timed for hold, and run 8
 failed them by up to 1.40 ns. The clock tree stage therefore delays the
@@ -418,13 +430,14 @@ enable in the east column, the rest in the west strip with ``config_cdc``.
 =================  ==========  ==========  ================  ==========
 Region             Cells       Cell area   x (um)            Width (um)
 =================  ==========  ==========  ================  ==========
-Timing loop        9,945       0.111 mm2   519 to 1,157      638
-Carrier loop       5,431       0.059 mm2   1,157 to 1,495    338
-Correlator         7,530       0.112 mm2   1,495 to 2,137    642
+Timing loop        9,945       0.111 mm2   500 to 1,137      638
+Carrier loop       5,431       0.059 mm2   1,137 to 1,475    338
+Correlator         7,530       0.112 mm2   1,475 to 2,117    642
 =================  ==========  ==========  ================  ==========
 
-The regions run from y = 912 to 1,300 um (388 um), and together take 1,617 um
-of the band's 2,149 um. The east end of band B and all of band A outside the
+The regions run from y = 900 to 1,288 um (388 um), between the write port
+strips of the center upper row (880 to 900 um) and of the north row (1,288 to
+1,308 um), and together take 1,617 um of the band's 2,149 um. The east end of band B and all of band A outside the
 write port strips stay free for repair buffers and the ECO cells. Band A
 stays free of units because a unit there reaches the others only through the
 macro gaps or round a row end: moving the correlator to band A left the
