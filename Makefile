@@ -91,7 +91,7 @@ $(FLOW_DIR)/detail/inputs.sha: $(call stage_odb,place) flow/detail.tcl flow/sett
 $(call stage_odb,detail): $(FLOW_DIR)/detail/inputs.sha
 	$(call run_stage,detail,$(OPENROAD) flow/detail.tcl)
 
-.PHONY: cts route finish views signoff
+.PHONY: cts route finish views signoff extra-drc
 
 cts: $(call stage_odb,cts)
 
@@ -168,6 +168,17 @@ signoff: $(FINAL_GDS) views
 	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
 	exit $$status
+
+# The kit's DRC deck with its extra rules, on the routed GDS. They take about
+# an hour, so the sign-off configuration leaves them out and this target runs
+# them from a copy of it with the rules on.
+EXTRA_DRC_DIR := build/extra_rules
+
+extra-drc: $(FINAL_GDS)
+	@mkdir -p $(EXTRA_DRC_DIR)
+	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/$(DESIGN).toml > $(EXTRA_DRC_DIR)/$(DESIGN).toml
+	grep -q '^extra_rules = true$$' $(EXTRA_DRC_DIR)/$(DESIGN).toml
+	$(SIGNOFF) run $(EXTRA_DRC_DIR)/$(DESIGN).toml --only drc --out build/signoff/extra_drc
 
 # Picture of the placed design
 image: $(call stage_odb,detail)
