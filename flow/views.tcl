@@ -7,7 +7,6 @@ source flow/settings/finish.tcl
 set out $::env(FLOW_DIR)
 set views $::env(VIEWS_DIR)
 set view $::env(VIEW)
-set_thread_count $threads
 set ::clock_tree_built 1
 file mkdir $views
 
@@ -18,8 +17,11 @@ foreach lib [dict get $view_libs $corner] {
   read_liberty $lib
 }
 
-# Constraints by mode, resolved against the built tree
+# Constraints by mode, resolved against the routed tree. The typical SPEF of
+# the views_typ session comes first, so that each port delay refers to the
+# register nearest the mean clock arrival with the wires of the tree.
 if {$view in {func shift}} {
+  read_spef $views/${design}_typ.spef
   read_sdc [set sdc_$view]
   write_sdc -no_timestamp $views/${design}_$view.sdc
   puts "views: wrote ${design}_$view.sdc"
@@ -105,12 +107,12 @@ if {$view in {slow typ fast}} {
   if {$dropped != 1} {
     error "views: found $dropped driving cells of the clock ports in $sdc_func, expected 1"
   }
-  set model_sdc $views/model_$corner.sdc
+  file mkdir $out/views
+  set model_sdc $out/views/model_$corner.sdc
   set channel [open $model_sdc w]
   puts $channel [join $kept "\n"]
   close $channel
   read_sdc $model_sdc
-  file delete $model_sdc
 
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $rcx_rules
