@@ -91,8 +91,11 @@ if {$view eq "func"} {
 
 # Parasitics and timing model of one corner, from the functional constraints
 # without the clock ports' driving cell, which the model would otherwise
-# count into every arc
+# count into every arc, and without the port delays, which the model sets
+# aside
 if {$view in {slow typ fast}} {
+  set work $out/views
+  file mkdir $work
   set text [read [set channel [open $sdc_func]]]
   close $channel
   set kept {}
@@ -102,24 +105,166 @@ if {$view in {slow typ fast}} {
       incr dropped
       continue
     }
+    if {[regexp {^set_(input|output)_delay } $line]} {
+      if {[string index $line end] eq "\\"} {
+        error "views: continued port delay in $sdc_func: $line"
+      }
+      continue
+    }
     lappend kept $line
   }
   if {$dropped != 1} {
     error "views: found $dropped driving cells of the clock ports in $sdc_func, expected 1"
   }
-  file mkdir $out/views
-  set model_sdc $out/views/model_$corner.sdc
+  set model_sdc $work/model_$corner.sdc
   set channel [open $model_sdc w]
   puts $channel [join $kept "\n"]
   close $channel
   read_sdc $model_sdc
 
+  # Extract this corner's parasitics
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $rcx_rules
   write_spef $views/${design}_$corner.spef
   read_spef $views/${design}_$corner.spef
   puts "views: wrote ${design}_$corner.spef"
 
-  write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib
+  # Write the tool's model before any timing with the parasitics. It times
+  # the outputs without their loads, and OpenSTA keeps each net's reduced
+  # parasitics from the first timing until its SPEF is read again.
+  set tool_lib $work/${design}_$corner.tool.lib
+  write_timing_model -library_name ${design}_$corner -cell_name $design $tool_lib
+
+  # List the model's arcs and copy the output nets' parasitics, which are
+  # read again after each change of load
+  set plan $work/arcs_$corner.txt
+  set outputs_spef $work/outputs_$corner.spef
+  exec python3 flow/derate_model.py plan $tool_lib $views/${design}_$corner.spef $plan $outputs_spef \
+    >@ stdout 2>@ stderr
+  set inputs {}
+  set outputs {}
+  set loads {}
+  set channel [open $plan]
+  foreach line [split [string trim [read $channel]] "\n"] {
+    switch [lindex $line 0] {
+      input {lappend inputs [lrange $line 1 end]}
+      output {lappend outputs [lrange $line 1 end]}
+      loads {dict set loads [lindex $line 1] [lrange $line 2 end]}
+      default {error "views: unread line in $plan: $line"}
+    }
+  }
+  close $channel
+
+  # Time every port from the ideal edge at its clock pin, as the model does
+  foreach arc $inputs {
+    lassign $arc port clock
+    set_input_delay 0.0 -clock $clock [get_ports $port]
+  }
+  foreach arc $outputs {
+    lassign $arc port clock
+    set_output_delay 0.0 -clock $clock [get_ports $port]
+  }
+
+  proc ns {seconds} {
+    return [format %.5f [expr {$seconds * 1e9}]]
+  }
+
+  # Setup and hold requirements at each input pin, the worst over the
+  # registers that it reaches
+  proc time_inputs {label inputs channel} {
+    set start [clock seconds]
+    set worst {}
+    foreach arc $inputs {
+      lassign $arc port clock check edge
+      if {[dict exists $worst [list $port $clock $edge]]} {
+        continue
+      }
+      dict set worst [list $port $clock $edge] {}
+      foreach end [find_timing_paths -${edge}_from [get_ports $port] -rise_to [get_clocks $clock] \
+                     -path_delay min_max -group_path_count 100000 -endpoint_path_count 1] {
+        if {[$end min_max] eq "max"} {
+          set check setup
+          set figure [expr {[$end data_arrival_time] + [$end margin] - [$end target_clk_delay]}]
+        } else {
+          set check hold
+          set figure [expr {[$end target_clk_delay] + [$end margin] - [$end data_arrival_time]}]
+        }
+        if {![dict exists $worst [list $port $clock $edge] $check]
+            || $figure > [dict get $worst [list $port $clock $edge] $check]} {
+          dict set worst [list $port $clock $edge] $check $figure
+        }
+      }
+    }
+    foreach arc $inputs {
+      lassign $arc port clock check edge
+      if {![dict exists $worst [list $port $clock $edge] $check]} {
+        error "views: no $check path from $port ($edge) to $clock"
+      }
+      puts $channel "$label input {$port} $clock $check $edge [ns [dict get $worst [list $port $clock $edge] $check]]"
+    }
+    puts "views: timed [llength $inputs] setup and hold arcs, $label, in [expr {[clock seconds] - $start}] s"
+  }
+
+  # Latest output change after the rising clock edge, at one load of each
+  # output's list
+  proc time_outputs {label outputs loads step channel} {
+    set start [clock seconds]
+    set count 0
+    foreach arc $outputs {
+      lassign $arc port clock edge
+      set list [dict get $loads $port]
+      if {$step >= [llength $list]} {
+        continue
+      }
+      set latest ""
+      foreach end [find_timing_paths -rise_from [get_clocks $clock] -${edge}_to [get_ports $port] \
+                     -path_delay max -group_path_count 1] {
+        if {$latest eq "" || [$end data_arrival_time] > $latest} {
+          set latest [$end data_arrival_time]
+        }
+      }
+      if {$latest eq ""} {
+        error "views: no path from $clock to $port ($edge)"
+      }
+      puts $channel "$label output {$port} $clock $edge [lindex $list $step] [ns $latest]"
+      incr count
+    }
+    puts "views: timed $count clock-to-output arcs, $label, load step $step, in [expr {[clock seconds] - $start}] s"
+  }
+
+  # Time with the derates of the constraints, the outputs at each load of
+  # their tables
+  set figures $work/figures_$corner.txt
+  set channel [open $figures w]
+  set spec {}
+  dict for {port list} $loads {
+    dict set spec $port [format %.6f [expr {[sta::port_ext_pin_cap [get_ports $port] max] * 1e12}]]
+  }
+  read_spef $outputs_spef
+  time_inputs derated $inputs $channel
+  set steps [tcl::mathfunc::max {*}[lmap list [dict values $loads] {llength $list}]]
+  for {set step 0} {$step < $steps} {incr step} {
+    dict for {port list} $loads {
+      if {$step < [llength $list]} {
+        set_load [lindex $list $step] [get_ports $port]
+      }
+    }
+    read_spef $outputs_spef
+    time_outputs derated $outputs $loads $step $channel
+  }
+
+  # Time once more without derates, at the constraints' loads, which must
+  # give the tool's own figures
+  dict for {port load} $spec {
+    set_load $load [get_ports $port]
+  }
+  read_spef $outputs_spef
+  unset_timing_derate
+  time_inputs plain $inputs $channel
+  time_outputs plain $outputs [dict map {port load} $spec {list $load}] 0 $channel
+  close $channel
+
+  # Write the model with the derated figures
+  exec python3 flow/derate_model.py apply $tool_lib $figures $views/${design}_$corner.lib >@ stdout 2>@ stderr
   puts "views: wrote ${design}_$corner.lib"
 }
