@@ -64,7 +64,7 @@ File                          Content
 ``elblag_trig.v``             Scan-inserted netlist of the routed design
 ``elblag_trig_CORNER.spef``   Extracted parasitics
 ``elblag_trig.lef``           Abstract (outline, pins, supply pins, obstructions)
-``elblag_trig_CORNER.lib``    Liberty timing model
+``elblag_trig_CORNER.lib``    Liberty timing model, with the block's OCV derates
 ``elblag_trig_MODE.sdc``      The block's own constraints, written out in full
 ``elblag_trig.pins``          Pin order, with the edge, layer and offset of every pin
 ============================  ============================================================
@@ -160,36 +160,59 @@ the kit's SRAM Liberty with the standard cells, and read each SPEF with
 ``-path`` set to the instance. Constrain the block's ports from your own
 SDC. The block's SDC files serve to time the block alone. They source
 nothing and name no file, and their port delays refer to one register's
-clock pin, which stands for the mean clock arrival of its clock. In run 12's
-files that register was chosen without parasitics and arrives 0.44 ns after
-the mean at the slow corner (0.32 ns at fast), so every ``clk`` port budget
-in them is shifted by that much against the block's sign-off.
+clock pin, which stands for the mean clock arrival of its clock. That
+register is chosen from the routed clock arrivals at the typical corner. In
+views rebuilt from run 12's database, the ``clk`` register arrives 27 ps
+after the mean at the slow corner (15 ps at fast) and the ``ring_clk``
+register 5 ps after it (4 ps). Run 12's own files chose theirs without
+parasitics, 0.44 ns after the mean at slow (0.32 ns at fast), which shifts
+every ``clk`` port budget in them by that much against the block's sign-off.
 
 The Liberty models are meant for planning. Each holds a setup and hold arc
 on every input and one clock-to-output arc on every output, from the clock
-pin. ``make check-views`` compares every arc with the block's own timing of
-the same path on its netlist and SPEF, with the functional SDC, and allows
-20 ps. On run 12's views the models fail that comparison. They equal the
-block's timing without the SDC's 5% OCV derates, so they are optimistic by
-the block's own OCV.
+pin. Every one of these arcs carries the block's own OCV, the 5% derates of
+its functional SDC. A setup arc takes the late data path against the early
+clock, a hold arc the early data path against the late clock, and a
+clock-to-output arc the late clock and data path. Each clock-to-output table
+is timed at every load of its index. The transition tables stay nominal,
+because derates scale delays and not slews, and so do the clock pin's clock
+tree arcs, which give the insertion delay that your tree balances against.
 
-=====================  ===============================  ===============================
-Figure (run 12)        Slow                             Fast
-=====================  ===============================  ===============================
-Setup and hold arcs    Up to 394 ps optimistic          Up to 200 ps optimistic
-                       (``m_cap_tready`` setup)
-Clock-to-output arcs   Up to 310 ps early               Up to 169 ps early
-Same, without OCV      Within 9.3 ps                    Within 9.6 ps
-=====================  ===============================  ===============================
+Because the arcs already hold the block's OCV, your own derates must not act
+on them again. OpenSTA applies a design-wide ``set_timing_derate
+-cell_delay`` to the model's clock-to-output arcs (not to its setup and hold
+arcs), so set each instance of the block (INSTANCE) back to 1.0 when you
+time with the models:
+
+.. code-block:: text
+
+   set_timing_derate -early -cell_delay 1.0 [get_cells INSTANCE]
+   set_timing_derate -late -cell_delay 1.0 [get_cells INSTANCE]
+
+``make check-views`` compares every arc with the block's own timing of the
+same path on its netlist and SPEF, with the functional SDC and its derates,
+and allows 20 ps. The figures below come from views rebuilt with
+``make views`` from run 12's routed database. Run 12's own models were
+written without the derates and fail that comparison by up to 394 ps.
+
+======================================  ===============================  ==============
+Figure (views of run 12)                Slow                             Fast
+======================================  ===============================  ==============
+Setup and hold arcs against the block   Equal                            Equal
+Clock-to-output arcs against the block  Within 3.1 ps                    Within 2.8 ps
+OCV in the setup and hold arcs          Up to 394 ps (``m_cap_tready``   Up to 200 ps
+                                        setup)
+OCV in the clock-to-output arcs         Up to 309 ps                     Up to 166 ps
+======================================  ===============================  ==============
 
 The clock-to-output arc is the latest output change. The block's earliest
-output change comes up to 378 ps before the model's arc at slow (run 12),
-which a single arc cannot show, so hold at your receivers must come from
-flat timing. An output pin of the model carries the capacitance of the
-block's own output net (up to 0.25 pF on ``trig_index`` and 0.48 pF on
-``scan_out[6]``), and your timer adds it to your load, as the model intends.
-The models leave out the clock port's driving cell, so their arcs start at
-the pin.
+output change, with the early derates, comes up to 682 ps before the
+model's arc at slow, which a single arc cannot show, so hold at your
+receivers must come from flat timing. An output pin of the model carries
+the capacitance of the block's own output net (up to 0.25 pF on
+``trig_index`` and 0.48 pF on ``scan_out[6]``), and your timer adds it to
+your load, as the model intends. The models leave out the clock port's
+driving cell, so their arcs start at the pin.
 
 Power
 -----
