@@ -1,6 +1,6 @@
 --- a/doc/plan.rst
 +++ b/doc/plan.rst
-@@ -346,7 +346,7 @@
+@@ -545,7 +545,7 @@
  
  ECO 1 lands in the carrier loop stage that forms ``proportional_term`` and
  ``integral_term`` from the products (the trigger path specification, section
@@ -128,3 +128,48 @@
        term_strobe <= product_strobe;
      end
    end
+--- a/tests/cases/stream.config.hex
++++ b/tests/cases/stream.config.hex
+@@ -16,8 +16,8 @@
+ 000025d3 // event at sample 9683, trigger sample 9667
+ 000033e3 // event at sample 13283, trigger sample 13267
+ 000041f3 // event at sample 16883, trigger sample 16867
+-001825e8 // squared magnitude of the event at sample 2484
++00182fba // squared magnitude of the event at sample 2484
+ 0017935a // squared magnitude of the event at sample 6084
+ 001732aa // squared magnitude of the event at sample 9683
+-001825e8 // squared magnitude of the event at sample 13283
+-00190010 // squared magnitude of the event at sample 16883
++00182fba // squared magnitude of the event at sample 13283
++00190a0a // squared magnitude of the event at sample 16883
+--- a/tests/cases/close.config.hex
++++ b/tests/cases/close.config.hex
+@@ -17,7 +17,7 @@
+ 00001184 // event at sample 4484, trigger sample 4468
+ 000011fc // event at sample 4604, trigger sample 4588
+ 00186100 // squared magnitude of the event at sample 1484
+-0018088a // squared magnitude of the event at sample 1644
++0018087a // squared magnitude of the event at sample 1644
+ 001874c8 // squared magnitude of the event at sample 1884
+ 00177644 // squared magnitude of the event at sample 4484
+-00177ff2 // squared magnitude of the event at sample 4604
++001789a4 // squared magnitude of the event at sample 4604
+--- a/tests/cases/early.config.hex
++++ b/tests/cases/early.config.hex
+@@ -13,5 +13,5 @@
+ 00000002 // event count
+ 00000054 // event at sample 84, trigger sample 68
+ 00000b44 // event at sample 2884, trigger sample 2868
+-001262aa // squared magnitude of the event at sample 84
+-001839f4 // squared magnitude of the event at sample 2884
++00126548 // squared magnitude of the event at sample 84
++001839d0 // squared magnitude of the event at sample 2884
+--- a/tests/cases/loud.config.hex
++++ b/tests/cases/loud.config.hex
+@@ -15,5 +15,5 @@
+ 000003d8 // event at sample 984, trigger sample 968
+ 00000630 // event at sample 1584, trigger sample 1568
+ 00393200 // squared magnitude of the event at sample 384
+-0038d6a4 // squared magnitude of the event at sample 984
++0038c782 // squared magnitude of the event at sample 984
+ 0038135a // squared magnitude of the event at sample 1584
