@@ -8,11 +8,16 @@
 # The range proof shows that every bank number stays below 12, so the read
 # enables of banks 4 to 7 never depend on bit 3 of the read bank. Its broken
 # task applies tests/cases/bank_range_bad.patch and must fail.
+#
+# The overrun proof runs on the ECO 2 copy (make eco2-src first) and is not
+# part of all. It shows that the flag's set wins over its clear in the same
+# cycle, which the ports cannot show. Its broken task applies
+# tests/cases/overrun_clear_wins.patch to that copy and must fail.
 
 BUILD := ../build/formal
 SBY_JOBS := 2
 
-.PHONY: all proof cover broken range range-broken clean
+.PHONY: all proof cover broken range range-broken eco2-overrun clean
 
 all: proof cover broken range range-broken
 
@@ -48,6 +53,22 @@ $(BUILD)/bank_range/capture_ctrl.sv: ../rtl/capture_ctrl.sv ../tests/cases/bank_
 	mkdir -p $(@D)
 	cp ../rtl/capture_ctrl.sv $@
 	patch --no-backup-if-mismatch $@ ../tests/cases/bank_range_bad.patch
+
+ECO2_RTL := ../build/eco2/src/rtl
+
+eco2-overrun: $(BUILD)/overrun/elblag_trig.sv
+	@echo "formal: proving the overrun flag's set, clear and hold on the ECO 2 copy"
+	sby -f -d $(BUILD)/overrun_proof overrun_flag.sby proof
+	@grep -q "^PASS" $(BUILD)/overrun_proof/status || { echo "formal: overrun proof did not pass"; exit 1; }
+	sby -f -d $(BUILD)/overrun_cover overrun_flag.sby cover
+	@grep -q "^PASS" $(BUILD)/overrun_cover/status || { echo "formal: a set meeting a clear was not reached"; exit 1; }
+	sby -f -d $(BUILD)/overrun_broken overrun_flag.sby broken
+	@grep -q "^FAIL" $(BUILD)/overrun_broken/status || { echo "formal: broken overrun copy was not caught"; exit 1; }
+
+$(BUILD)/overrun/elblag_trig.sv: $(ECO2_RTL)/elblag_trig.sv ../tests/cases/overrun_clear_wins.patch
+	mkdir -p $(@D)
+	cp $(ECO2_RTL)/elblag_trig.sv $@
+	patch --no-backup-if-mismatch $@ ../tests/cases/overrun_clear_wins.patch
 
 $(BUILD)/capture_ctrl.sv: ../rtl/capture_ctrl.sv broken_read_advance.patch
 	mkdir -p $(BUILD)
