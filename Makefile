@@ -143,7 +143,7 @@ VIEWS_DIR := build/views/$(DESIGN)
 views: $(VIEWS_DIR)/views.done
 
 # Hand-off views, one session for each corner and mode
-$(VIEWS_DIR)/inputs.sha: $(FINAL_GDS) flow/views.tcl flow/settings/finish.tcl $(FLOW_COMMON) constraints/shift.sdc FORCE
+$(VIEWS_DIR)/inputs.sha: $(FINAL_GDS) flow/views.tcl flow/derate_model.py flow/settings/finish.tcl $(FLOW_COMMON) constraints/shift.sdc FORCE
 	$(stamp)
 
 $(VIEWS_DIR)/views.done: $(VIEWS_DIR)/inputs.sha
