@@ -156,17 +156,26 @@ $(VIEWS_DIR)/views.done: $(VIEWS_DIR)/inputs.sha
 	@touch $@
 
 # The project's own sign-off checks, as make targets that fail on a miss
-SIGNOFF_CHECKS := checks
+SIGNOFF_CHECKS := checks test-checks test-check-views
 
-# Sign-off of the whole block, built from the checkout: the command's
-# verdict, then every check, and a failure of any fails the target
+# Sign-off of the base and both ECO revisions, built from the checkout: the
+# command's verdict on each, with its figures recorded, then the project's
+# checks of each revision and of the hand-off views of both. A failure of any
+# fails the target.
 signoff: $(FINAL_GDS) views
 	@status=0; \
-	$(SIGNOFF) run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN) || status=1; \
+	$(SIGNOFF) run signoff/$(DESIGN).toml --record --out build/signoff/$(DESIGN) || status=1; \
 	for check in $(SIGNOFF_CHECKS); do \
 	  echo "signoff: running make $$check"; \
 	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
+	for revision in eco1 eco2; do \
+	  echo "signoff: running make $$revision-signoff"; \
+	  $(MAKE) --no-print-directory $$revision-signoff || { echo "signoff: $$revision-signoff failed"; status=1; }; \
+	done; \
+	echo "signoff: running make check-views on both revisions"; \
+	$(MAKE) --no-print-directory check-views VIEWS=$(VIEWS_DIR) VIEWS_OTHER=build/views/$(DESIGN)_eco2 || status=1; \
+	$(MAKE) --no-print-directory check-views VIEWS=build/views/$(DESIGN)_eco2 VIEWS_OTHER=$(VIEWS_DIR) || status=1; \
 	exit $$status
 
 # The kit's DRC deck with its extra rules, on the routed GDS. They take about
@@ -241,8 +250,8 @@ CI_CHECKS_ODB := $(call stage_odb,detail)
 
 .PHONY: ci ci-signoff ci-checks formal
 
-ci: ci-signoff trigger-path-test formal ci-flow ci-checks
-	@echo "ci: 5 passed, 0 failed"
+ci: ci-signoff trigger-path-test formal ci-flow ci-checks ci-eco
+	@echo "ci: 6 passed, 0 failed"
 
 ci-signoff:
 	$(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage --out build/signoff/ci

@@ -72,8 +72,10 @@ CHECK_VIEWS_OTHER := $(if $(filter undefined,$(origin VIEWS_OTHER)),,--other "$(
 
 .PHONY: check-views test-check-views
 
+CHECK_VIEWS_OUT ?= $(CHECK_VIEWS_DIR)/$(notdir $(VIEWS))
+
 check-views:
-	python3 scripts/check_views.py $(VIEWS) $(CHECK_VIEWS_OTHER) --out $(CHECK_VIEWS_DIR)/run
+	python3 scripts/check_views.py $(VIEWS) $(CHECK_VIEWS_OTHER) --out $(CHECK_VIEWS_OUT)
 
 # Run the views check on a bad folder, which must fail with every expected
 # message (1: bad folder, 2: command, 3: messages as extended expressions)
