@@ -1,7 +1,10 @@
 # Settings of the repair on the extracted routes
 
-# Repair margins, against the nominal extraction of the kit's flow rules
-set post_setup_margin 0.0
+# Repair margins, against the nominal extraction of the kit's flow rules.
+# Sign-off reads the slow corner on max RC, about 11% over nominal, and run
+# 12's worst path read 0.52 ns worse there than on this extraction (-1.944
+# against -1.426 ns), so setup is repaired with a margin.
+set post_setup_margin 0.3
 set post_hold_margin 0.1
 set post_max_buffer_percent 20
 
