@@ -158,7 +158,7 @@ build/$(1)/flow/stage_after/stage.rpt: build/$(1)/flow/stage_after/inputs.sha
 	@grep "^FIGURE" $$(@D)/stage_after.log
 
 # Hand-off views by the base's views script, one session for each corner and mode
-build/views/$(DESIGN)_$(1)/inputs.sha: build/$(1)/flow/final/$(DESIGN).gds flow/views.tcl flow/settings/finish.tcl $(FLOW_COMMON) constraints/shift.sdc FORCE
+build/views/$(DESIGN)_$(1)/inputs.sha: build/$(1)/flow/final/$(DESIGN).gds flow/views.tcl flow/derate_model.py flow/settings/finish.tcl $(FLOW_COMMON) constraints/shift.sdc FORCE
 	$$(stamp)
 
 build/views/$(DESIGN)_$(1)/views.done: build/views/$(DESIGN)_$(1)/inputs.sha

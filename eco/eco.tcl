@@ -159,6 +159,58 @@ puts [format "eco: placed %d new cells with %d cells locked, at most %.1f um fro
   [dict size $targets] $locked $farthest]
 global_connect
 
+# Hold every net and cell of the start database for the resizer, but the
+# cells on a new net, which buffering must reach. Those keep their masters:
+# the repair may not resize them, and any that it does is put back.
+proc hold_start_design {hold} {
+  global original before
+  set freed {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[dict exists $before [$net getName]]} {
+      $net setDoNotTouch $hold
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      dict set freed [[$iterm getInst] getName] 1
+    }
+  }
+  set masters {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![dict exists $original [$inst getName]]} continue
+    if {$hold && [dict exists $freed [$inst getName]]} {
+      dict set masters [$inst getName] [$inst getMaster]
+      continue
+    }
+    $inst setDoNotTouch $hold
+  }
+  return $masters
+}
+
+# Repair slew, capacitance, long wires and setup on the new cells and nets
+# alone, timed on placement estimates. A new register can sit far from its
+# inputs, as overrun_flag does from capture_ctrl.
+estimate_parasitics -placement
+set freed [hold_start_design 1]
+set cells [llength [$block getInsts]]
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_wire_length $max_wire_length
+repair_timing -setup -setup_margin $eco_setup_margin
+hold_start_design 0
+dict for {inst_name master} $freed {
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    error "eco: the repair removed $inst_name of the start database"
+  }
+  if {[$inst getMaster] ne $master} {
+    puts "eco: the repair resized $inst_name to [[$inst getMaster] getName], put back to [$master getName]"
+    $inst swapMaster $master
+  }
+}
+puts "eco: repair added [expr {[llength [$block getInsts]] - $cells}] cells, [dict size $freed] start cells on new nets kept"
+place_new_cells
+global_connect
+report_checks -path_delay max -group_path_count $report_paths -endpoint_path_count 1 -sort_by_slack \
+  -through [get_pins -quiet -of_objects [get_cells -quiet *${name}_*]] -digits 3 -format end > $stage/placed_setup.rpt
+
 # Remove the wires of every net whose pins changed or moved
 set after [net_pins]
 set rerouted 0
@@ -211,4 +263,7 @@ foreach inst [$block getInsts] {
   }
 }
 puts "eco: $added cells added, $rerouted nets routed again"
+if {$added > $eco_max_cells} {
+  error "eco: $added cells added, over the limit of $eco_max_cells"
+}
 write_db $stage/$design.odb

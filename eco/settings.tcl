@@ -8,3 +8,7 @@ set eco_max_cells 150
 
 # Outputs that scan insertion rewires after synthesis
 set eco_inserted_outputs {scan_out*}
+
+# Setup margin of the repair on the new cells, against the placement
+# estimates. Sign-off extracts at maximum RC, which reads slower.
+set eco_setup_margin 0.3
