@@ -24,6 +24,7 @@ Run                            Commit   Stage    WNS (ns)  TNS (ns)  Hold    Ove
 `10 <10_clean_rebuild.rst>`_   7d949de  signoff  -1.181    -3.691    -0.174  0         0    1,902,059
 `11 <11_fences.rst>`_          0b47caa  global   -0.173    -1.5      -0.277  0         --   --
 `12 <12_frozen_signoff.rst>`_  a7b1641  signoff  -1.944    -45.89    +0.004  0         0    2,052,943
+`13 <13_closure.rst>`_         ec14065  signoff  -0.612    -4.587    +0.099  0         0    2,001,960
 =============================  =======  =======  ========  ========  ======  ========  ===  ==========
 
 Run 1 gives the cells of synthesis alone, without the SRAMs. Run 2 stopped in
@@ -41,13 +42,33 @@ Runs 6 to 9 were made on flow scripts not yet committed, on top of commit
 its fenced variant on the global routes, after repair and before
 legalization, on the flow scripts as committed in 0b47caa. Run 12 is
 ``make signoff`` from a clean checkout on the frozen RTL with the fences.
+Run 13 is ``make signoff`` on a fresh clone of ec14065 with a copy of the
+build folder whose stages it had built, so that it went on from the finish
+stage; its regions are by unit and its clock tree by region.
 
 RTL freeze: the RTL was frozen at commit 1d0747b, and run 12 is the first
 whole run on it. After the freeze, an RTL change needs a reason from a
 report, a review or a failing test.
 
-The routed design of run 12, with the SRAM rows, the Metal5 wires over the
+The routed design of run 13, with the SRAM rows, the Metal5 wires over the
 centre rows and the TopMetal1 supply straps:
+
+.. image:: img/routed_13.png
+   :width: 720
+
+The cells of run 13 coloured by unit after detailed placement and at the end
+of the flow: the timing loop (interpolator yellow, timing loop light green),
+carrier loop (green) and correlator (cyan) in their own regions of band B,
+the write ports in strips along their macros, the west strip and the east
+column as before:
+
+.. image:: img/units_placed_13.png
+   :width: 720
+
+.. image:: img/units_routed_13.png
+   :width: 720
+
+The routed design of run 12:
 
 .. image:: img/routed.png
    :width: 720

@@ -16,32 +16,35 @@ The block is one flat level, `elblag_trig`, in IHP SG13G2 at 140 MHz, hardened
 once and placed twice on the ASIC. Two ECO revisions, `elblag_trig_eco1` and
 `elblag_trig_eco2`, are applied to its routed database.
 
-![Routed layout, run 12](runs/img/routed.png)
+![Routed layout, run 13](runs/img/routed_13.png)
 
 ## Status
 
-The block is **not signed off**. The RTL is frozen (below). `make signoff`
-rebuilt the frozen design from a clean checkout of commit a7b1641 to the GDS
-and the views, ran the whole sign-off command in both modes at every corner,
-and then the project's own scripts (run 12 in `runs/`). The command's
-verdict was SIGNOFF FAIL: 25 items passed (among them DRC, LVS, routing,
-antennas, IR drop, crossings, equivalence, gate-level simulation, coverage
-and mutants); slack, clocks and record failed and electrical was open,
-against the pending list of run 9. Every miss of run 12 now stands in
-`signoff/pending` with its figure and cause, and a `--only` run of slack,
-clocks and electrical with that list gives OPEN on all three. `record` fails
-because `runs/signoff.csv` still holds run 9's figures: run 12 was made
-without `--record`. Hold passes in every mode and corner; setup misses by
-1.944 ns on the write data broadcast into the SRAM write ports, whose gated
-clocks arrive 1.67 ns early (run 12). The project's scan shift and
-four-state checks passed on run 12. The two ECO revisions exist as patches
-and a sizing run, not yet as routed databases.
+Neither revision is signed off. Run 13 (`runs/13_closure.rst`) is `make
+signoff` on a clone of commit ec14065, which rebuilt the base to the GDS and
+the views, ran the sign-off command on it with `--record`, and then the
+project's own scripts. The command's verdict on the base was SIGNOFF FAIL,
+with 25 items passed, among them DRC, LVS, routing, antennas, IR drop,
+crossings, equivalence, gate-level simulation, coverage, mutants and the RTL
+comparison. Two misses remain, each in `signoff/pending` with its figure and
+cause, and with that list slack and electrical are OPEN and clocks passes:
+
+- Setup misses by 0.612 ns at the slow corner on 23 endpoints, the clock
+  gating checks of the SRAM write gates, whose enable crosses the die from
+  the capture controller while each gate's clock pin leads its registers.
+- Nine SRAM read data outputs are over their 64 fF capacitance limit at the
+  slow corner (71.4 fF at worst).
+
+Hold, port skew, clock pin slew, slew, fanout and the port buffers pass in
+both modes at every corner, and the project's scan shift, four-state, clock
+tree and targets scripts pass on run 13. The ECO revisions are built from
+run 13's routed base by `make signoff`; their state is given below.
 
 The sign-off command `signoff` is the project's sign-off: only its verdict
 SIGNOFF PASS signs the block off. The project's own scripts in `scripts/`
-cover only what it does not measure (scan shift through every chain, a
-four-state simulation, clock tree skew and insertion delay, outline and chain
-targets).
+cover only what it does not measure: scan shift through every chain, a
+four-state simulation, clock tree skew and insertion delay, outline and
+chain targets, and the hand-off views against the block's own timing.
 
 ## RTL freeze
 
@@ -54,28 +57,30 @@ measured cells give 45.8% by the plan's formula (run 11).
 ## Targets and results
 
 Figures come from the runs named in the last column, recorded in
-`runs/README.rst`. Run 12 is `make signoff` on commit a7b1641 from a clean
-checkout; the bench, coverage and mutant figures come from CI on commit
-0e0fea2.
+`runs/README.rst`. Run 13 is `make signoff` on a clone of commit ec14065.
+The bench, coverage and mutant figures are those of run 13's sign-off.
 
-| Target | Specification | Measured | Run |
+| Target | Specification | Base, measured | Run |
 |---|---|---|---|
-| Main clock, slow corner, setup | 7.142 ns (140 MHz), WNS >= 0 | -1.944 ns, 73 endpoints (routed) | 12 |
-| Placed timing before the tree | WNS no worse than -0.36 ns | -0.061 ns | 12 |
-| Hold, every mode and corner | >= 0 | +0.004 ns | 12 |
-| Port skew | 0.5 ns in func, 1.2 ns in shift | 1.408 ns, 69 of 376 port registers | 12 |
-| ECO 1 stage slack in the base | >= 2.5 ns | 3.59 ns placed (run 4, flat netlist), 5.0 ns at synthesis; not measured on run 12 | 4, ECO 1 sizing |
-| Throughput | 1000 samples per kcycle | 1000 | bench, workload run |
+| Main clock, slow corner, setup | 7.142 ns (140 MHz), WNS >= 0 | -0.612 ns, 23 endpoints (routed) | 13 |
+| Placed timing before the tree | WNS no worse than -0.36 ns | +0.031 ns | 13 |
+| Hold, every mode and corner | >= 0 | +0.099 ns | 13 |
+| Port skew | 0.5 ns in func, 1.2 ns in shift | 0.194 ns | 13 |
+| Clock pin slew, typical | 150 ps | 64 ps | 13 |
+| clk skew and mean insertion delay, registers | no limit; a few hundred ps as the aim | 0.487 ns, 2.971 ns at slow; 0.371 ns, 1.411 ns at fast | 13 |
+| ring_clk skew and mean insertion delay | no limit | 0.162 ns, 3.278 ns at slow; 0.080 ns, 1.394 ns at fast | 13 |
+| ECO 1 stage slack in the base | >= 2.5 ns | 3.980 ns routed (flow's extraction, slow, OCV) | 13 |
+| Throughput | 1000 samples per kcycle | 1000 | 13, bench |
 | Carrier loop, new phase | within 9 cycles | 7 cycles | trigger path specification |
 | Timing loop, new interval | within 12 cycles | 8 cycles | trigger path specification |
-| Cells | about 32,000 (planned, corrected to about 38,800) | 42,442 after synthesis, mapped by unit (39,008 mapped flat) | 11 |
-| Utilization | 45% | 45.8% by the plan's formula, 44.7% as placed, 48.4% routed | 11, 12 |
+| Cells | about 32,000 (planned, corrected to about 38,800) | 42,430 after synthesis, mapped by unit; 56,708 routed with buffers and ties | 13 |
+| Utilization | 45% | 45.8% by the plan's formula, 42.7% as placed, 47.2% routed | 13 |
 | Outline | 2:1, long edges north and south | 2,952 x 1,476 um die | 3 |
-| Static IR drop | at most 3% per rail | 0.23% on VDD, 0.20% on VSS, at 73.7 mW | 12 |
-| DRC, LVS | clean | clean (main rules; extra rules last run in run 8) | 12 |
-| Scan | 8 balanced chains | 8 chains, 556 x 4 and 555 x 4 | 12 |
-| Coverage | 90% of lines and branches | 98.5% lines, 97.2% branches | CI |
-| Mutants | 26 of 30, 14 of 20 in control | passed, 5 survivors listed in `tb/README.rst` | CI |
+| Static IR drop | at most 3% per rail | 0.11%, at 66.5 mW | 13 |
+| DRC, LVS | clean | clean (main rules; extra rules last run in run 8) | 13 |
+| Scan | 8 balanced chains | 8 chains, 556 x 4 and 555 x 4 | 13 |
+| Coverage | 90% of lines and branches | 98.5% lines, 97.2% branches | 13 |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30 (2 equivalent), 20 of 20 in control; 1 survivor, proved equivalent by the project | 13 |
 
 ## Using the repository
 
@@ -87,12 +92,17 @@ uses and stops if one of the others is missing.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: sign-off's lock, design, bench and mutant checks, the trigger path unit test, the bank-read proof, the flow through global placement with its checks, sign-off's early run on the placed database, and the floorplan and scan target check |
+| `make ci` | The test command: sign-off's lock, design, bench, mutant and coverage checks, the trigger path unit test, the bank proofs, the flow through detailed placement with its checks, sign-off's early run on the placed database, the floorplan and scan target checks and their bad inputs, and the lock, design and bench checks of both ECO configurations |
 | `make detail` | Synthesis, floorplan, scan, grid, global and detailed placement |
 | `make finish` | The flow on to the routed, filled database and the GDS |
 | `make views` | Hand-off views in `build/views/elblag_trig/` |
 | `make unit-map` | A picture of the placed cells coloured by unit (`UNIT_MAP_STAGE=final` for the routed design) |
-| `make signoff` | Every stage from a clean checkout, then the sign-off command and the project's own sign-off scripts |
+| `make signoff` | Every stage from a clean checkout, the sign-off command on the base with `--record`, the project's checks, then both ECO revisions with their views and sign-off, and the views check on both |
+| `make eco1`, `make eco2` | The ECO revisions on the routed database before them, to the GDS |
+| `make eco1-views`, `make eco2-views` | Hand-off views of each ECO revision |
+| `make check-views` | The views check: the Liberty models against the block's own port timing, the SDC files, and with `VIEWS_OTHER` the LEF and pin order of two revisions |
+| `make buffer-causes` | Buffers and ties by cause (`CAUSES_STAGE=postroute` and so on) |
+| `make extra-drc` | The kit's DRC deck with its extra rules, on the routed GDS (about an hour) |
 | `make eco1-src`, `make eco2-src` | Patched copies of the sources for the ECO revisions |
 
 Every stage writes a checkpoint under `build/flow/STAGE/` and is redone when
