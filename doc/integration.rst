@@ -46,8 +46,8 @@ run:
 
    make check-views VIEWS=build/views/elblag_trig_eco2 VIEWS_OTHER=build/views/elblag_trig
 
-At run 12 only the base has views. The ECO revisions exist as patches and a
-sizing run, not yet as routed databases.
+``make signoff`` builds the views of all three revisions: the base in run
+13, and ECO 1 and ECO 2 on run 13's routed base.
 
 Deliverables
 ------------
@@ -106,8 +106,8 @@ Outline and pins
 
 The die is 2,952 x 1,476 um, with the long edges north and south, around a
 core of 2,911.7 x 1,455.3 um. The LEF is the reference. Every input enters
-through an sg13g2_buf_2 at its pin. The outputs other than ``scan_out`` are
-driven straight by their port registers (run 12).
+through an sg13g2_buf_2 at its pin, and every output leaves through one
+(run 13).
 
 ======  ==========================================================  =======  ========
 Edge    Ports                                                       Layer    Pitch
@@ -149,9 +149,10 @@ Ports                           Outside   Inside    Drive or load
                                                     ``ring_clk``
 ==============================  ========  ========  ==================================
 
-``clk`` reaches the block's registers 2.79 to 5.12 ns after the edge at the
-sg13g2_buf_8 in front of its pin at the slow corner (mean 3.81 ns), and 1.40
-to 2.90 ns at the fast corner, without derates (run 12). Your clock tree
+``clk`` reaches the block's registers 2.83 to 3.31 ns after the edge at the
+sg13g2_buf_8 in front of its pin at the slow corner (mean 2.97 ns), and 1.31
+to 1.68 ns at the fast corner, without derates (run 13); ``ring_clk`` reaches
+its registers 3.17 to 3.34 ns and 1.34 to 1.42 ns after its edge. Your clock tree
 must allow for this insertion delay when it balances the block against its
 neighbours.
 
@@ -229,11 +230,10 @@ Static IR drop is limited to 3% per rail (36 mV at the typical 1.20 V). In
 a hierarchy the drops of the levels add, so the limit is shared out. The
 block's share is the drop from its TopMetal1 pins to its cell rails and SRAM
 pins, with every TopMetal1 pin fed as a source at the power of the block's
-workload run. Its sign-off holds that share to 3%, and run 12 measured 0.23%
-on ``VDD`` and 0.20% on ``VSS`` at 73.7 mW. The drop in your TopMetal2 grid,
-bumps and package up to the block's pins adds to it. If the chip holds 3%
-from bump to cell, that leaves 2.77% on ``VDD`` and 2.80% on ``VSS`` for your
-share. If your grid reaches only some of the straps, the block's own drop
+workload run. Its sign-off holds that share to 3%, and run 13 measured
+0.11% (1.4 mV) at 66.5 mW. The drop in your TopMetal2 grid, bumps and
+package up to the block's pins adds to it. If the chip holds 3% from bump to
+cell, that leaves 2.89% for your share. If your grid reaches only some of the straps, the block's own drop
 rises above what was signed off.
 
 Resets
@@ -299,10 +299,10 @@ Hold at the SRAM inputs, and the delay     SRAM Liberty hold, slow and fast    +
 cells in front of them                                                         (views)
 Capture buffer read, multicycle of 2       SRAM Liberty clock-to-output        +3.245 ns setup slack at slow
                                            (5.25 ns at slow)                   (views)
-SRAM clock pin arrival                     SRAM Liberty pin capacitance        3.10 to 4.67 ns at slow
+SRAM clock pin arrival                     SRAM Liberty pin capacitance        2.91 to 3.36 ns at slow (run 13)
 Every fast figure through the SRAMs        SRAM Liberty at -55 C, with the
                                            cells at -40 C
-Static IR drop and power                   SRAM Liberty power, no drop inside  0.23% / 0.20% at 73.7 mW
+Static IR drop and power                   SRAM Liberty power, no drop inside  0.11% at 66.5 mW (run 13)
                                            the macros
 DRC and LVS                                Kit GDS for DRC, the SRAMs as       Clean
                                            black boxes in LVS
