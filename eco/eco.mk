@@ -132,11 +132,11 @@ build/$(1)/flow/stage_before/stage.rpt: build/$(1)/flow/stage_before/inputs.sha
 	@grep "^FIGURE" $$(@D)/stage_before.log
 
 # Patch, placement and routing of the changed nets
-build/$(1)/flow/eco/inputs.sha: $$($(1)_start_odb) build/$(1)/flow/synth/$(DESIGN).synth.v eco/eco.tcl eco/patch.py eco/settings.tcl flow/settings/place.tcl flow/settings/route.tcl flow/settings/finish.tcl flow/settings/scan.tcl flow/settings/floorplan.tcl $(FLOW_COMMON) FORCE
+build/$(1)/flow/eco/inputs.sha: $$($(1)_start_odb) $$($(1)_start_spef) build/$(1)/flow/synth/$(DESIGN).synth.v eco/eco.tcl eco/patch.py eco/settings.tcl flow/settings/place.tcl flow/settings/route.tcl flow/settings/finish.tcl flow/settings/scan.tcl flow/settings/floorplan.tcl $(FLOW_COMMON) FORCE
 	$$(stamp)
 
 $$(call ECO_ODB,$(1),eco): build/$(1)/flow/eco/inputs.sha
-	$$(call run_stage,eco,FLOW_DIR=build/$(1)/flow ECO_NAME=$(1) ECO_START_ODB=$$($(1)_start_odb) ECO_SYNTH=build/$(1)/flow/synth/$(DESIGN).synth.v $(ECO_OPENROAD) eco/eco.tcl)
+	$$(call run_stage,eco,FLOW_DIR=build/$(1)/flow ECO_NAME=$(1) ECO_START_ODB=$$($(1)_start_odb) ECO_START_SPEF=$$($(1)_start_spef) ECO_SYNTH=build/$(1)/flow/synth/$(DESIGN).synth.v $(ECO_OPENROAD) eco/eco.tcl)
 
 # Final database, DEF, netlist, parasitics and GDS by the base's finish
 # script, which reads the postroute checkpoint: here the ECO's database

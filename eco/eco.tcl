@@ -20,8 +20,18 @@ set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 puts "eco: $name starts from $::env(ECO_START_ODB), [llength [$block getInsts]] instances"
 
-# Dump the connectivity and places for the patch
+# Time the clock pins of the registers on the start parasitics, so that a
+# new register can join a leaf whose insertion delay matches its neighbours
+read_spef $::env(ECO_START_SPEF)
+set arrivals [::clock_arrival::latencies [::clock_arrival::macros]]
+
+# Dump the connectivity, places and clock arrivals for the patch
 set dump [open $stage/start.dump w]
+dict for {clock pins} $arrivals {
+  dict for {pin corners} $pins {
+    puts $dump [join [list arrival [get_name [$pin instance]] [expr {[dict get $corners slow] * 1e9}]] \t]
+  }
+}
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} continue
   set net [$bterm getNet]
@@ -52,6 +62,7 @@ exec python3 eco/patch.py --synth $::env(ECO_SYNTH) --dump $stage/start.dump --l
   --prefix $name --out $stage/patch.tcl --chains-out $stage/scan_chains.rpt --ignore-ports {*}$eco_inserted_outputs \
   --max-fanout $max_fanout --max-cells $eco_max_cells --lockup $lockup_master --chains $scan_chains \
   --scan-in $scan_in_ports --scan-out $scan_out_ports --scan-enable $scan_enable_port --halo $sram_halo \
+  --latency-weight $eco_latency_weight \
   >@ stdout 2>@ stderr
 
 # List each net's pins with their places
@@ -186,14 +197,14 @@ proc hold_start_design {hold} {
   return $masters
 }
 
-# Repair slew, capacitance, long wires and setup on the new cells and nets
+# Repair slew, capacitance, long wires, setup and hold on the new cells and nets
 # alone, timed on placement estimates. A new register can sit far from its
 # inputs, as overrun_flag does from capture_ctrl.
 estimate_parasitics -placement
 set freed [hold_start_design 1]
 set cells [llength [$block getInsts]]
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_wire_length $max_wire_length
-repair_timing -setup -setup_margin $eco_setup_margin
+repair_timing -setup -hold -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin
 hold_start_design 0
 dict for {inst_name master} $freed {
   set inst [$block findInst $inst_name]

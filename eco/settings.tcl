@@ -12,3 +12,8 @@ set eco_inserted_outputs {scan_out*}
 # Setup margin of the repair on the new cells, against the placement
 # estimates. Sign-off extracts at maximum RC, which reads slower.
 set eco_setup_margin 0.3
+set eco_hold_margin 0.05
+
+# Weight of a clock leaf's insertion delay against its distance, when a new
+# register picks its leaf: um of distance worth 1 ns of mismatch
+set eco_latency_weight 1000.0
