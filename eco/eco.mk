@@ -173,7 +173,7 @@ build/views/$(DESIGN)_$(1)/views.done: build/views/$(DESIGN)_$(1)/inputs.sha
 # Sign-off of the revision, then the project's own checks on its database
 $(1)-signoff: $(1) $(1)-views build/$(1)/design.json
 	@status=0; \
-	$(SIGNOFF) run signoff/$(DESIGN)_$(1).toml -D base=$(ECO_BASE_FLOW) $(ECO_SIGNOFF_FLAGS) --out build/signoff/$(DESIGN)_$(1) || status=1; \
+	$(SIGNOFF) run signoff/$(DESIGN)_$(1).toml $(if $(filter eco1,$(1)),-D base=$(ECO_BASE_FLOW)) $(ECO_SIGNOFF_FLAGS) --out build/signoff/$(DESIGN)_$(1) || status=1; \
 	for check in check-scan-shift check-clock-tree check-targets; do \
 	  echo "$(1)-signoff: running make $$$$check"; \
 	  $(MAKE) --no-print-directory $$$$check CHECK_ODB=$$(call ECO_ODB,$(1),final) CHECK_CHAINS=build/$(1)/flow/eco/scan_chains.rpt \
