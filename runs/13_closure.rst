@@ -261,5 +261,61 @@ Stage times (s): synth 74, floorplan 5, scan 2, grid 9, place 79, detail
 3,195, extract 18, postroute 2,342 (run 12: 3,762), finish 146. The
 sign-off command took 974 s.
 
-Not run here: the kit's extra DRC rules (``make extra-drc``) and the
-stricter antenna deck of the closing notes.
+The kit's DRC with its extra rules (``make extra-drc``) passed on run 13's
+GDS in 3,725 s:
+
+::
+
+   PASS  drc          3 of 3 items passed, 3725 s
+
+Not run: the stricter antenna deck of the closing notes.
+
+ECO revisions
+-------------
+
+``make signoff`` then applied ECO 1 to run 13's base and ECO 2 to ECO 1, on
+the ECO scripts of commit ec14065:
+
+::
+
+   eco: eco1 starts from build/flow/final/elblag_trig.odb, 232247 instances
+   eco: placed 96 new cells with 56708 cells locked, at most 12.7 um from their targets
+   eco: 96 cells added, 151 nets routed again
+   eco: eco2 starts from build/eco1/flow/final/elblag_trig.odb, 232279 instances
+   eco: placed 4 new cells with 56815 cells locked, at most 22.5 um from their targets
+   eco: 5 cells added, 13 nets routed again
+
+The ECO 1 stage's slack went from 3.980 ns in the base to 1.159 ns (integral
+term; 1.389 ns on the proportional term), at slow with OCV on the flow's
+extraction. The ECO stages took 954 s and 1,776 s, most of it in detailed
+routing of the whole design.
+
+ECO 1's sign-off gave:
+
+::
+
+   SIGNOFF FAIL elblag_trig_eco1 (not signed off): 27 passed; failed: slack, electrical; not applicable: lock, rebuilt, levels, faults, record
+
+with the base's two misses and nothing else: setup -0.612 ns on the same 23
+endpoints and the same 9 SRAM read data pins. The RTL comparison, the
+equivalence of the resynthesized netlist, the frozen table and the 150-cell
+goal passed. The scan shift, clock tree and targets scripts passed on both
+ECO databases, and the views check passed on the base's and ECO 2's views,
+with identical LEF and pin order.
+
+ECO 2's sign-off stopped at once in ``make signoff``: the ECO make file gave
+it the base's folder as a variable, which its configuration does not have
+(``SIGNOFF ERROR: -D base: [vars] has no such entry``). It was run again by
+hand, without the variable, on the same clone and database:
+
+::
+
+   SIGNOFF FAIL elblag_trig_eco2 (not signed off): 27 passed; failed: slack, electrical; not applicable: lock, rebuilt, levels, faults, record
+
+Setup misses by 0.621 ns on 25 endpoints: the base's write gate checks, moved
+by 9 ps by the ECOs' rerouting, and the new ``overrun_flag`` register at
+-0.506 ns from ``record_fill`` in the capture controller. The capacitance
+misses are the base's. ECO 2 added 4 cells and removed 1 (the tie cell of
+bit 66 of the status transfer), and moved none; hold is +0.099 ns. The RTL
+comparison, equivalence, the frozen table, the cell goal, the bench with the
+directed ECO 2 cases and gate-level simulation passed.

@@ -82,6 +82,31 @@ The bench, coverage and mutant figures are those of run 13's sign-off.
 | Coverage | 90% of lines and branches | 98.5% lines, 97.2% branches | 13 |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30 (2 equivalent), 20 of 20 in control; 1 survivor, proved equivalent by the project | 13 |
 
+## ECO revisions
+
+`make signoff` applies ECO 1 to run 13's routed base and ECO 2 to ECO 1, each
+as a scripted stage on the routed database (`eco/eco.tcl`, `eco/patch.py`,
+described in `doc/eco.rst`), then builds each revision's views and runs its
+own sign-off configuration (`signoff/elblag_trig_eco1.toml`,
+`signoff/elblag_trig_eco2.toml`) with `--record` and the project's scripts.
+Run 13 made both on the ECO scripts of commit ec14065. Its `make signoff`
+stopped ECO 2's sign-off at once on a make file fault (a variable its
+configuration lacks, fixed in 13198ec), so that sign-off was run by hand on
+the same clone and database. The ECO scripts changed after ec14065 (the new
+register's clock leaf, hold repair of the new nets, its scan link), and
+those changes have not yet run end to end. The scan shift, clock tree and
+targets scripts pass on both ECO databases, and the views check passes on
+the base's and ECO 2's views, with the same LEF and pin order. Neither ECO
+revision is signed off, and release 1.0 is not tagged.
+
+| Target | Specification | ECO 1 | ECO 2 | Run |
+|---|---|---|---|---|
+| Cells added and moved | at most 150 | 96 added, 0 moved | 4 added, 1 removed, 0 moved | 13 |
+| ECO 1 stage slack, slow, OCV | >= 0 after the ECO | 1.159 ns (3.980 ns in the base) | 1.159 ns | 13 |
+| Setup, slow | WNS >= 0 | -0.612 ns, the base's miss | -0.621 ns, 25 endpoints: the base's miss and the new overrun_flag at -0.506 ns | 13 |
+| Hold, every mode and corner | >= 0 | +0.099 ns | +0.099 ns | 13 |
+| Sign-off verdict | SIGNOFF PASS | FAIL: slack and electrical, the base's two misses; rtl, equiv, frozen and goals pass | FAIL: slack and electrical; rtl, equiv, frozen, goals, bench and gatesim pass | 13 |
+
 ## Using the repository
 
 You need the tools installed on this machine: `signoff` (the project's
