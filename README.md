@@ -77,7 +77,7 @@ The bench, coverage and mutant figures are those of run 13's sign-off.
 | Utilization | 45% | 45.8% by the plan's formula, 42.7% as placed, 47.2% routed | 13 |
 | Outline | 2:1, long edges north and south | 2,952 x 1,476 um die | 3 |
 | Static IR drop | at most 3% per rail | 0.11%, at 66.5 mW | 13 |
-| DRC, LVS | clean | clean (main rules; extra rules last run in run 8) | 13 |
+| DRC, LVS | clean | clean, with the kit's extra DRC rules too | 13 |
 | Scan | 8 balanced chains | 8 chains, 556 x 4 and 555 x 4 | 13 |
 | Coverage | 90% of lines and branches | 98.5% lines, 97.2% branches | 13 |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30 (2 equivalent), 20 of 20 in control; 1 survivor, proved equivalent by the project | 13 |
@@ -106,6 +106,23 @@ revision is signed off, and release 1.0 is not tagged.
 | Setup, slow | WNS >= 0 | -0.612 ns, the base's miss | -0.621 ns, 25 endpoints: the base's miss and the new overrun_flag at -0.506 ns | 13 |
 | Hold, every mode and corner | >= 0 | +0.099 ns | +0.099 ns | 13 |
 | Sign-off verdict | SIGNOFF PASS | FAIL: slack and electrical, the base's two misses; rtl, equiv, frozen and goals pass | FAIL: slack and electrical; rtl, equiv, frozen, goals, bench and gatesim pass | 13 |
+
+## Open items
+
+- Setup on the SRAM write gates' enables (-0.612 ns in run 13) and the
+  capacitance of nine SRAM read data outputs, both in `signoff/pending`. A
+  register of the bank select in each wrapper ahead of its gate would take
+  the enable's 2.2 mm off the gating check, at the cost of an RTL change and
+  a cycle of write latency; a buffer at each read data output, or repair on
+  max RC, would cure the capacitance.
+- ECO 2's new flag misses setup by 0.506 ns in run 13; the later ECO script
+  changes have not been run end to end.
+- `ring_clk` is matched to `clk` at the slow corner only; the two means can
+  differ by about 0.35 ns at the fast corner.
+- The first pass-through stage is gated on `pt_in_valid`, which puts an
+  input pin on a clock gate's enable.
+- The stricter antenna deck of the kit's closing notes has not been run. The
+  kit's extra DRC rules passed on run 13's GDS (`make extra-drc`).
 
 ## Using the repository
 
