@@ -167,8 +167,8 @@ Clocks, resets and modes
 ============  ==================  =========  =================================================
 Clock         ``func``            ``shift``  Sinks
 ============  ==================  =========  =================================================
-``clk``       7.142 ns (140 MHz)  40 ns      3,318 flip-flops and the 24 SRAM clock pins
-``ring_clk``  50 ns (20 MHz)      40 ns      679 flip-flops
+``clk``       7.142 ns (140 MHz)  40 ns      3,766 registers and the 24 SRAM clock pins
+``ring_clk``  50 ns (20 MHz)      40 ns      682 registers
 ============  ==================  =========  =================================================
 
 In ``func``, ``scan_en`` and ``scan_mode`` are 0 and the two clocks are
@@ -176,19 +176,24 @@ asynchronous. In ``shift`` both are 1, and the tester drives both clock ports
 from its one 25 MHz scan clock, so the clocks are related. Setup uncertainty
 is 0.21 ns and hold uncertainty 50 ps in both modes, with 5% OCV derates.
 
-The sink counts are those of run 5, on the placed design of run 4.
+The sink counts are those of run 13's clock tree script, lockup latches
+included.
 
 Full scan has 8 chains, balanced to within one flip-flop. Every flip-flop is
 replaced by a scan flip-flop before the power grid, and the chains are
-stitched right after global placement along strips 100 um wide. Run 4 cut
-five chains of 500 and three of 499, which hold all 3,997 flip-flops. Where
+stitched right after global placement. The main domain's flip-flops are cut
+into eight horizontal bands, one for each chain, and each chain runs east
+along the upper half of its band and back west along the lower half, so that
+it ends near its scan output on the west edge, on the register nearest that
+pin. Run 13 cut four chains of 556 and four of 555, which hold all 4,444
+flip-flops, and each ends 100 to 750 um from its pin. Where
 a chain passes from one clock tree to the other it goes through a lockup
 latch (sg13g2_dllrq_1, RESET_B tied high). The 679 ``ring_clk`` registers sit
 inside chains 0 and 1, each of which has two lockup latches, so every chain
 starts and ends on a ``clk`` register. No chain ends on the first stage of a
 synchronizer. The scan ports stand in the RTL with ``scan_out`` tied low, and
-each scan output is driven through a sg13g2_buf_2 once the chains are
-stitched.
+each scan output is driven through a sg13g2_buf_2 at its pin, like every
+other output port.
 
 Clock trees
 ~~~~~~~~~~~
