@@ -103,8 +103,10 @@ base RTL already provides the rest: ``qualified_trigger`` and
 ``record_filling`` from ``capture_ctrl``, the synchronized ``overrun_clear``,
 bit 2 of the clear request and of the ring read data, and bit 66 of the
 status transfer. The first three nets carry ``keep``, so they exist by name
-in the frozen netlist. Bit 66 of the status transfer is constant in the base,
-so the base netlist has no flip-flops for it, and ECO 2 adds them.
+in the frozen netlist. The base netlist already holds both flip-flops of bit
+66, ``u_config_cdc.status_transfer[66]`` with its data input tied low and
+``ring_status[66]`` behind it, so ECO 2 adds one flip-flop, ``overrun_flag``,
+and drives the data input of ``status_transfer[66]`` from it.
 
 Building the revisions
 ----------------------
@@ -131,6 +133,17 @@ The top Makefile includes the ECO targets with ``include eco/eco.mk``.
      - Both terms against the model for every product and shift
    * - ``eco-sizing``
      - Synthesis of all three revisions and timing of the term stage
+   * - ``eco1``, ``eco2``
+     - The revision's routed database and GDS in ``build/ecoN/flow/final``
+       (below)
+   * - ``eco1-views``, ``eco2-views``
+     - Hand-off views in ``build/views/elblag_trig_ecoN``
+   * - ``eco1-signoff``, ``eco2-signoff``
+     - The sign-off command with ``--record`` into
+       ``build/signoff/elblag_trig_ecoN``, then the scan shift, clock tree
+       and target checks on the revision's database
+   * - ``ci-eco``
+     - The lock, design and bench checks of both revisions, for CI
 
 A copy is made again only when the content of a patch or of a base file
 changes. A patch must apply exactly (``patch -p1 --fuzz=0``). If a hunk is
@@ -168,68 +181,137 @@ cells. The term cone differs by 11 cells between ECO 1 and ECO 2 although
 its RTL is the same, which shows how far ABC's mapping varies from run to
 run.
 
-What remains on the routed database
------------------------------------
+Applying a change to the routed database
+----------------------------------------
 
-Each revision needs an ECO script that works on the routed database of the
-revision before it, and its own sign-off configuration. The scripts follow
-the same steps:
+Each revision is built from the routed database of the revision before it:
+ECO 1 from the base's final database and parasitics (make variable
+``ECO_BASE_FLOW``, default ``build/flow``), and ECO 2 from ECO 1's. Its
+stages run under ``build/ecoN/flow``. Like the base's stages, each is redone
+when the content of its inputs changes, and writes its log and its run time
+in seconds (``seconds``) beside its result.
 
-1. Read the routed database and its extracted parasitics.
-2. Synthesize the revision's patched RTL (``build/ecoN/src``) with the flow's
-   synthesis script. Register names match the base, and gate and net names do
-   not.
-3. Copy the logic that feeds the changed registers into the database and
-   sweep the gates that no longer drive anything.
-4. Place the new cells with every unchanged cell locked, then unlock them.
-5. Reroute only the nets whose pins changed, with incremental global routing
-   and detailed routing, then repair antennas, fill and connect supplies.
-6. Write the database, netlist, parasitics and GDS of the revision.
+================  ========================================  ============================================
+Stage             Script                                    Result
+================  ========================================  ============================================
+``synth``         ``flow/synth.tcl`` on ``build/ecoN/src``  The revision's netlist, its ``files.synth``
+``stage_before``  ``eco/stage_slack.tcl``                   Term stage slack on the start database
+``eco``           ``eco/eco.tcl`` and ``eco/patch.py``      Patched, placed and routed database
+``final``         ``flow/finish.tcl``                       Database, DEF, netlist, SPEF and GDS
+``stage_after``   ``eco/stage_slack.tcl``                   Term stage slack on the ECO database
+views             ``flow/views.tcl``                        ``build/views/elblag_trig_ecoN``
+================  ========================================  ============================================
 
-Both scripts must keep the SRAM placement, the clock tree and the ports
-frozen, and add or move at most 150 cells each, buffers from repair included.
+The ``final`` stage runs the base's own finish script, which reads the
+``postroute`` checkpoint. In an ECO that checkpoint is a link to the ECO
+stage's database. The synthesis stage follows the content of the copy's RTL
+alone, so an edit of a document or a test in the base does not synthesize
+and route the revision again. The term stage slack is timed at the slow
+corner with the functional constraints (OCV derates included), propagated
+clocks and the nominal extraction that the finish script writes.
 
-For ECO 1, a copy of the whole fan-in cone of the term registers would place
-267 cells. Keep the base shifter instead, whose outputs are the nets on the
-term registers' D pins, and insert only the round-bit selection and the
-increment between those nets and the registers. That is about 73 cells,
-placed in the room that band B keeps beside the carrier loop.
+Finding the patch
+~~~~~~~~~~~~~~~~~
 
-For ECO 2, tap the kept nets ``qualified_trigger``, ``record_filling`` and
-``overrun_clear`` for the flag's three gates, and connect
-``status_transfer[66]`` and ``ring_status[66]`` to the flag and to the
-``STATUS`` read multiplexer. The three new flip-flops join existing clock
-leaves: ``overrun_flag`` a leaf of ``clk``, ``status_transfer[66]`` a leaf of
-the status transfer gate and ``ring_status[66]`` a leaf of the status copy
-gate. Choose leaf buffers that drive fewer than 8 sinks, because the Liberty
-fanout limit of 8 binds the clock tree. Each flip-flop becomes a scan
-flip-flop on a chain shorter than the longest, ``ring_status[66]`` on a
-``ring_clk`` segment, so that the chains stay balanced within one flip-flop.
+No tool computes a functional patch, so ``eco/patch.py`` works it out from
+the two netlists. Register names match between them, because synthesis
+names each register after its output, while gate and net names do not.
 
-The configurations ``elblag_trig_eco1`` and ``elblag_trig_eco2`` include the
-same locked limits as ``elblag_trig``. Their design description lists the
-revision's copy of the RTL and testbench, and ``files.synth`` is the
-synthesis of the patched RTL, so that equivalence compares the ECO netlist
-with it. Each has a ``[frozen]`` table whose start is the routed database of
-the revision before it:
+1. The database's connectivity and the revision's synthesized netlist are
+   simulated over the same 8,192 random patterns, some of them biased
+   towards 0 or 1. Each start point gets the same values in both: a register
+   or latch output by its instance name, an input port, a macro output. A
+   clock gate's output depends on its inputs alone, so the copies that the
+   clock tree stage makes of a gate match the gate of the netlist.
+   ``scan_en`` and ``scan_mode`` stay free, so that scan paths count too.
+2. Every register, latch, clock gate and macro input and every output whose
+   values differ is a changed endpoint, as is every register that only the
+   new netlist has. The scan outputs are left out. On an unchanged netlist
+   no endpoint differs, and the patch stops.
+3. For each changed pin the script builds the new function backwards from
+   the database. A database net with the same values is reused once an
+   exhaustive simulation over all values of its start points (at most 20)
+   proves it equal. A net with the inverted values is reused through a new
+   inverter. Otherwise the synthesized gate is copied, and its inputs are
+   treated in the same way. Among equal nets it takes one with room for a
+   load under the fanout limit of 8 and not a port's own net, with the
+   fewest buffers ahead of it, or for resets, scan enables and ties the
+   nearest. A start point whose nets are full gets a buffer that takes over
+   its nearest load.
+4. A new register takes the scan twin that the base uses for its cell and
+   the nearest net of its reset. It joins a clock leaf of its clock with
+   room for one more sink, chosen by distance and by how far the leaf's
+   insertion delay at the slow corner lies from the mean of the registers
+   that it exchanges data with (1 ns counts as 1,000 um). The delays come
+   from the start database and its parasitics. It joins a scan chain
+   shorter than the longest, between two registers whose clocks arrive
+   close to its own, so that both new shift paths are as safe for hold as
+   the link that they replace, and where it adds little wire. A lockup latch
+   goes wherever the clock domains of its neighbours differ. The script
+   writes the chain report that the scan shift check reads
+   (``build/ecoN/flow/eco/scan_chains.rpt``).
+5. The gates that fed only the old pins are removed, with the antenna
+   diodes on their nets.
 
-.. code-block:: toml
+The stage stops when the patch adds more than 150 cells or leaves a net
+over the fanout limit. Each new cell starts at the mean place of the pins
+that it connects, moved off the SRAMs and their keep-out, and takes a name
+with the revision's prefix in the unit of the gate that it copies
+(``u_trigger_path.u_carrier.eco1_cell27``).
 
-   [frozen]
-   start = "build/flow/final/elblag_trig.odb"
-   keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-   reason = "ECO 1 on the routed base: SRAM placement, clock tree and ports frozen"
+Placing and routing
+~~~~~~~~~~~~~~~~~~~
 
-For ECO 2 the start is the ECO 1 database. Its three new flip-flops are
-listed under ``except``, because the clock tree check counts an added sink,
-and so is any cell that the change of the ``STATUS`` read multiplexer
-replaces, because the placement check counts a removed cell.
+``eco/eco.tcl`` removes the filler cells, starts incremental global routing
+and applies the patch. Every cell of the start database is then set
+``LOCKED``, detailed placement legalizes the new cells, and the others are
+set ``PLACED`` again, so that no start cell moves.
 
-The system testbench is not patched yet. Its ECO 2 hunk must model
-``OVERRUN`` as it models ``TRIGGER_DROPPED``, because the ``busy`` run plays
-the ``close`` case, whose sync words arrive while a record is being filled,
-and would otherwise read bit 2 as 1 where it expects 0. It must also cover an
-event one sample before the record's last sample (``OVERRUN`` set), an event
-with the last sample and one during the read-out (only ``TRIGGER_DROPPED``),
-a clear of bit 2 alone, a clear that meets a new overrun in the same cycle,
-and each reset alone while the flag is set.
+The new cells and nets are then repaired on their own, on placement
+estimates: every net and cell of the start database is marked
+``dont_touch``, except the start cells on a new net, which buffering must
+reach. ``repair_design`` fixes slew, capacitance and wires over 800 um, and
+``repair_timing`` works to a setup margin of 0.3 ns and a hold margin of
+0.2 ns (``eco/settings.tcl``). The setup margin is wide because sign-off
+extracts at maximum RC; the hold margin, because the estimate misses a new
+register's routed clock branch (with 0.05 ns, ``overrun_flag`` missed hold at
+the fast corner by 0.111 ns on run 12's base). A start cell that the repair
+resizes is put back, and the stage stops if the repair removes one. The
+overrun flag needs this step: its event comes from ``capture_ctrl`` in the
+east column and its clear from the west strip, 2.2 mm apart. On run 12's
+database, with the flag placed midway and its nets unbuffered, it missed
+setup by 2.66 ns.
+
+The wires of every net whose pins changed are destroyed, and global routing
+ends and detailed routing runs on the whole design, which routes only those
+nets. Antenna violations are repaired in up to three rounds of diodes and
+detailed routing, again with the start cells locked, and the rows are
+filled. The stage stops if the cells added, diodes included, are more than
+150.
+
+Sign-off configurations
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff/elblag_trig_eco1.toml`` and ``signoff/elblag_trig_eco2.toml``
+include the locked limits of the base unchanged and repeat its modes, port
+budgets, scan, crossings and allowances. Each names the revision's design
+description (``build/ecoN/design.json``, which make writes from
+``design.json`` with the paths of the patched copy), its own synthesized
+netlist as ``files.synth``, so that ``equiv`` and ``rtl`` compare the ECO
+netlist with the revision's RTL, and its own routed database and GDS. Its
+``[frozen]`` table compares the result with its start database and keeps
+the ports, pins, pin order, outline, clock tree and the place of every start
+cell, SRAMs included. Its goal ``eco_cells_changed``, the cells added plus
+the start cells moved, is at most 150.
+
+The exceptions name what the patch changes on purpose, each with a comment.
+ECO 1 needs none. ECO 2 lists ``overrun_flag``, a new sink of the clk tree,
+and the tie cell of ``u_config_cdc.status_transfer[66]``, which the patch
+removes. The patch log (``build/ecoN/flow/eco/eco.log``) lists every cell
+that a patch removes, so check the exceptions against it when the start
+database is rebuilt.
+
+``ECO_BASE_FLOW`` reaches the ECO 1 configuration as ``-D base=...``.
+``make ci-eco`` runs the lock, design and bench checks of both
+configurations, which need only the patched sources.
+
