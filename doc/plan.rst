@@ -82,8 +82,17 @@ the BIST inputs, A_REN, B_WEN, B_DIN and B_BM to 0. That leaves 52 timed
 inputs on each macro.
 
 Each wrapper registers its own write port beside its macro: the write
-enable, and the address and data behind a clock gate that opens only when
-that bank is written. The first routed design had one write address and data
+enable, and the address and data behind a clock gate that opens in every
+cycle of that bank's turn, that is while the write pointer names the bank.
+The write enable follows the commit, so the bank is written only when a
+sample is committed to it, and the address and data that its registers took
+in a cycle without a commit are never written. The gate's enable is a decode
+of a second register of the write pointer in ``capture_ctrl``, which drives
+only the write ports. With the gate opened by the commit itself, the enable
+ran through the pointer comparison and the write address broadcast's fanout
+buffers to gates up to 2.2 mm away, and the clock gating checks missed setup
+by 0.612 ns at the slow corner (run 13); a proof shows that the copy of the
+pointer always equals the pointer (``formal/bank_range.sby``). The first routed design had one write address and data
 register for all twelve banks, which drove the write bus across the die and
 round the center rows; with the delay cells that the macros' input hold
 needs behind it, that bus was the worst setup path (run 9). The copies cost

@@ -15,6 +15,38 @@ foreach port $port_buffer_extra {
     -buffer_name input_$port -net_name ${port}_buffered
 }
 
+# Buffer each SRAM read data output beside its pin, on the side of the
+# macro that its pins face
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set macros 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    incr macros
+  }
+}
+set read_buffers 0
+foreach pin [get_pins */$sram_read_pins] {
+  set iterm [sta::sta_to_db_pin $pin]
+  set inst [$iterm getInst]
+  if {![[$inst getMaster] isBlock] || [$iterm getNet] eq "NULL"} continue
+  set macro_box [$inst getBBox]
+  set pin_box [$iterm getBBox]
+  set x [expr {double([$pin_box xMin] + [$pin_box xMax]) / 2 / $dbu}]
+  if {[$pin_box yMin] + [$pin_box yMax] < [$macro_box yMin] + [$macro_box yMax]} {
+    set y [expr {double([$macro_box yMin]) / $dbu - $sram_read_buffer_offset}]
+  } else {
+    set y [expr {double([$macro_box yMax]) / $dbu + $sram_read_buffer_offset}]
+  }
+  insert_buffer -buffer_cell $sram_read_buffer_cell -net [get_nets -of_objects $pin] \
+    -location [list $x $y] -buffer_name sram_read -net_name sram_read
+  incr read_buffers
+}
+if {$macros == 0 || $read_buffers != 32 * $macros} {
+  error "detail: buffered $read_buffers SRAM read data outputs of $macros macros, expected 32 each"
+}
+puts "detail: $read_buffers SRAM read data outputs of $macros macros buffered at their pins"
+
 # Repair slew, capacitance and fanout on the placed wires
 estimate_parasitics -placement
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_wire_length $max_wire_length

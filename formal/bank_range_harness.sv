@@ -88,10 +88,13 @@ module bank_range_harness (
     .record_filling(record_filling)
   );
 
-  // Bank numbers stay within the twelve banks
+  // Bank numbers stay within the twelve banks, and the write port copy of
+  // the write pointer equals the pointer
   always_comb begin
     if (started) begin
       assert (write_bank <= 4'd11);
+      assert (write_bank == u_capture_ctrl.pointer_bank);
+      assert (write_word == u_capture_ctrl.pointer_word);
       assert (read_bank <= 4'd11);
       assert (u_capture_ctrl.derived_offset_bank <= 4'd11);
       assert (!u_capture_ctrl.qualified_q || (u_capture_ctrl.qualified_bank <= 4'd11));

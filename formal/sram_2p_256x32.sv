@@ -4,6 +4,7 @@ module sram_2p_256x32 (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
+  input  logic        write_turn,
   input  logic        write_select,
   input  logic [7:0]  write_address,
   input  logic [31:0] write_data,

@@ -27,12 +27,16 @@ module capture_buffer (
 
   // Select the bank to write. Each bank registers its own write port beside
   // its macro, so that no register drives the write bus of all twelve banks
-  // across the die.
+  // across the die. A bank's write port registers load in every cycle of its
+  // turn, which depends only on the write pointer's port copy, and the write
+  // itself follows the commit one cycle later.
+  logic [BANKS-1:0] write_turn;
   logic [BANKS-1:0] write_select;
 
   always_comb begin
     for (int bank = 0; bank < BANKS; bank++) begin
-      write_select[bank] = write_commit && (write_bank == 4'(bank));
+      write_turn[bank] = (write_bank == 4'(bank));
+      write_select[bank] = write_commit && write_turn[bank];
     end
   end
 
@@ -64,6 +68,7 @@ module capture_buffer (
       .clk(clk),
       .rst_n(rst_n),
       .scan_en(scan_en),
+      .write_turn(write_turn[bank]),
       .write_select(write_select[bank]),
       .write_address(write_word),
       .write_data(write_data),

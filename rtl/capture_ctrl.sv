@@ -146,30 +146,35 @@ module capture_ctrl #(
     end
   end
 
-  // Advance the write pointer and count stored samples
+  // Advance the write pointer and count stored samples. The outputs
+  // write_bank and write_word are a second register of the pointer that
+  // drives only the banks' write ports, so that the write port broadcast
+  // across the die is not on the paths of the pointer comparison.
   logic        record_unread;
   logic        hold;
+  logic [3:0]  pointer_bank;
+  logic [7:0]  pointer_word;
   logic [11:0] stored_count;
   logic [31:0] trailing_index;
 
   assign record_unread = (state == FILL) || (state == READ);
-  assign hold = record_unread && (write_bank == read_bank) && (write_word == read_word);
+  assign hold = record_unread && (pointer_bank == read_bank) && (pointer_word == read_word);
   assign write_commit = sample_valid && !hold;
   assign writer_held_event = sample_valid && hold;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      write_bank <= '0;
-      write_word <= '0;
+      pointer_bank <= '0;
+      pointer_word <= '0;
       stored_count <= '0;
       trailing_index <= 32'(-PATH_LATENCY);
     end else begin
       if (write_commit) begin
-        if (write_bank == 4'(LAST_BANK)) begin
-          write_bank <= '0;
-          write_word <= write_word + 8'd1;
+        if (pointer_bank == 4'(LAST_BANK)) begin
+          pointer_bank <= '0;
+          pointer_word <= pointer_word + 8'd1;
         end else begin
-          write_bank <= write_bank + 4'd1;
+          pointer_bank <= pointer_bank + 4'd1;
         end
       end
 
@@ -185,6 +190,29 @@ module capture_ctrl #(
     end
   end
 
+  // The write port copy of the pointer, kept apart from it in synthesis
+  (* keep *) logic [3:0] port_bank;
+  (* keep *) logic [7:0] port_word;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      port_bank <= '0;
+      port_word <= '0;
+    end else begin
+      if (write_commit) begin
+        if (port_bank == 4'(LAST_BANK)) begin
+          port_bank <= '0;
+          port_word <= port_word + 8'd1;
+        end else begin
+          port_bank <= port_bank + 4'd1;
+        end
+      end
+    end
+  end
+
+  assign write_bank = port_bank;
+  assign write_word = port_word;
+
   // Qualify the trigger event against the stored history
   logic        qualify;
   logic        qualified_q;
@@ -198,7 +226,7 @@ module capture_ctrl #(
   logic        start_borrow;
 
   assign qualify = trig_event && derived_enable && write_commit && (stored_count >= derived_span);
-  assign start_bank_difference = {1'b0, write_bank} - {1'b0, derived_offset_bank};
+  assign start_bank_difference = {1'b0, pointer_bank} - {1'b0, derived_offset_bank};
   assign start_borrow = start_bank_difference[4];
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -213,7 +241,7 @@ module capture_ctrl #(
     if (qualify) begin
       qualified_index <= trailing_index;
       qualified_bank <= start_borrow ? (start_bank_difference[3:0] + 4'd12) : start_bank_difference[3:0];
-      qualified_word <= write_word - derived_offset_word - 8'(start_borrow);
+      qualified_word <= pointer_word - derived_offset_word - 8'(start_borrow);
       qualified_pre <= derived_pre;
       qualified_last <= derived_last;
       qualified_fill <= derived_fill;

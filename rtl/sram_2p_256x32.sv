@@ -4,6 +4,7 @@ module sram_2p_256x32 (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
+  input  logic        write_turn,
   input  logic        write_select,
   input  logic [7:0]  write_address,
   input  logic [31:0] write_data,
@@ -12,8 +13,10 @@ module sram_2p_256x32 (
   output logic [31:0] read_data
 );
 
-  // Register the write port beside the macro. The address and data load
-  // only when this bank is written.
+  // Register the write port beside the macro. The address and data load in
+  // every cycle of this bank's turn, and the write enable only when a sample
+  // is committed to it, so that the clock gate's enable is a decode of the write
+  // pointer's port copy and not the pointer comparison.
   logic        write_enable;
   logic [7:0]  write_address_q;
   logic [31:0] write_data_q;
@@ -29,7 +32,7 @@ module sram_2p_256x32 (
 
   clock_gate u_write_gate (
     .clk(clk),
-    .enable(write_select),
+    .enable(write_turn),
     .test_enable(scan_en),
     .gated_clk(write_clk)
   );

@@ -26,6 +26,15 @@ set max_wire_length 1500
 set port_buffer_cell sg13g2_buf_2
 set port_buffer_extra {scan_mode}
 
+# A buffer at each SRAM read data output, just off the macro's pin edge on
+# the side of the logic. On their own, the outputs drove the wires to the
+# read multiplexer in the east column with up to 71.4 fF on max RC against
+# their 64 fF limit at the slow corner (run 13), which the repair on the
+# nominal extraction left.
+set sram_read_pins {B_DOUT*}
+set sram_read_buffer_cell sg13g2_buf_4
+set sram_read_buffer_offset 3.0
+
 # Setup repair before legalization, and the rounds of repair and
 # legalization after it
 set setup_margin 0.0
