@@ -256,8 +256,8 @@ ci: ci-signoff trigger-path-test formal ci-flow ci-checks ci-eco
 ci-signoff:
 	$(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage --out build/signoff/ci
 
-formal:
-	$(MAKE) -C formal
+formal: eco2-src
+	$(MAKE) -C formal all eco2-overrun
 
 ci-checks: $(CI_CHECKS_ODB)
 	$(MAKE) --no-print-directory check-scan-shift check-targets check-four-state CHECK_ODB=$(CI_CHECKS_ODB)

@@ -9,8 +9,8 @@
 # enables of banks 4 to 7 never depend on bit 3 of the read bank. Its broken
 # task applies tests/cases/bank_range_bad.patch and must fail.
 #
-# The overrun proof runs on the ECO 2 copy (make eco2-src first) and is not
-# part of all. It shows that the flag's set wins over its clear in the same
+# The overrun proof runs on the ECO 2 copy and is not part of all: the top
+# make file's formal target makes that copy and then runs both. It shows that the flag's set wins over its clear in the same
 # cycle, which the ports cannot show. Its broken task applies
 # tests/cases/overrun_clear_wins.patch to that copy and must fail.
 
