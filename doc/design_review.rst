@@ -169,3 +169,66 @@ which ``ring_clk`` is matched to ``clk`` (slow only, so the means can differ
 by about 0.35 ns at the fast corner), and the gating of the first
 pass-through stage on ``pt_in_valid``, which puts an input pin on a clock
 gate enable. These stay open and are listed in the README.
+
+Review of the write port turn and the read data buffers
+-------------------------------------------------------
+
+After run 13 each bank's write address and data registers load in every
+cycle of that bank's turn, a second register of the write pointer drives the
+write ports, and every SRAM read data output gets a buffer at its pin. The
+change was reviewed against the specification, the plan, run 13's record and
+the change itself.
+
+These cases were worked through cycle by cycle, and none failed: a writer
+hold and an input gap within a turn, a sample in the first cycle after
+``rst_n``, ``rst_n`` asserted between a commit and its write, commits to bank
+11 and then bank 0 as ``write_word`` wraps from 255 to 0, and ``scan_en`` at
+1, which opens every write gate. A bank's registers change only while the
+port copy names that bank, and its turn ends at the commit edge, so the macro
+writes the committed address and data at the next edge. The copy and the
+pointer share their reset, next state and enable, so only a scan shift can
+set them apart, until the next main reset. The write still follows the
+commit by one edge, so a read at the writer's position still comes one edge
+before the write there. The same cases ran in a simulation of the two units
+with behavioural macro and clock gate models, which is not kept in the
+repository (eight seeds of 200,000 cycles, up to 111 main resets). Every
+macro write matched its commit, the copy equalled the pointer in every cycle,
+and every beat was right.
+
+====================================  ==========================================  =========================
+Check, slow corner                    Budget                                      Estimate
+====================================  ==========================================  =========================
+Gate enable, bank 9                   7.142 + 2.246 - 0.21 - 0.09 = 9.09 ns       About 6 ns, +3 ns (+2.7 ns
+                                      required, from Q at 3.72 ns                 on max RC)
+Write enable register                 7.142 + 2.83 - 0.21 - 0.30 - 0.14 derate    About 8.2 ns on max RC,
+                                      = 9.32 ns required                          +1.1 ns
+Read data, multicycle of 2            8.56 ns for wire and multiplexer            At most 0.35 ns more
+====================================  ==========================================  =========================
+
+The gate's required time is the one that gives run 13's -0.366 ns on the
+finish report, and its path now has 5.37 ns for about 2.2 mm of wire and a
+4-bit compare. The write enable register takes run 13's gate path less the
+two broadcast fanout buffers ahead of the comparison (1.85 ns), on a register
+clock (2.83 ns at the earliest) instead of the gate's 2.246 ns. The macro's
+read delay falls from 5.39 to 5.28 ns as its load drops from 64 to about
+7 fF, and the sg13g2_buf_4 adds 0.3 to 0.45 ns. The buffer only adds delay
+to the hold check at the read edge, and the multicycle rests on the order of
+the bank reads, which it does not change.
+
+One bank's 40 write port registers are now clocked in every cycle whatever
+the input rate, and the copy adds 12 registers. At about 30 fJ for each
+register clock (sg13g2_sdfrbpq_1, typical corner) and 0.35 pF for the open
+gated clock net, that is 0.05 mW at one sample per cycle and 0.3 mW with no
+input, against 66.5 mW in run 13. The 384 buffers and 12 registers add
+6,336 um2, 0.15% of the core.
+
+Some weaknesses could not be shown with a failing case. The proofs use a
+stand-in of the SRAM wrapper that gains only the ``write_turn`` port, so only
+the bench covers the new load rule. A write gate that opens in more cycles
+than its turn passes every test, as before the change, and would show only
+in power. The buffer's 3.0 um offset lies inside the 10 um keep-out, so
+legalization moves each buffer into the write port strip. The change moves
+the lines of ``capture_ctrl.sv`` after line 149 by 28 and updates the two
+proof patches but no ECO patch, and whether the ECO patches still apply was
+not checked. The timing figures are estimates from run 13's paths, because
+the flow was not run on the change.
