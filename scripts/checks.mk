@@ -11,6 +11,7 @@ CHECK_DIR := build/checks
 CHECK_OPENROAD := openroad -no_init -no_splash -threads 1 -exit
 
 .PHONY: check-scan-shift check-four-state check-clock-tree check-targets checks test-checks
+.PHONY: strict-antenna test-strict-antenna
 
 check-scan-shift:
 	python3 scripts/scan_shift.py $(CHECK_ODB) --chains $(CHECK_CHAINS)
@@ -39,7 +40,7 @@ fi
 endef
 
 # Write each bad input from the given database, then run its check on it
-test-checks:
+test-checks: test-strict-antenna
 	@mkdir -p $(CHECK_DIR)
 	SOURCE_ODB=$(CHECK_ODB) CHAIN_REPORT=$(CHECK_CHAINS) BAD_ODB=$(CHECK_DIR)/scan_shift_bad.odb \
 	  $(CHECK_OPENROAD) tests/cases/scan_shift_bad.tcl > $(CHECK_DIR)/scan_shift_bad_write.log 2>&1
@@ -62,6 +63,73 @@ test-checks:
 	  --out $(CHECK_DIR)/targets_bad_run,scan chains differ by more than one flip-flop)
 	@grep -q "outline aspect 0.500 in the database" $(CHECK_DIR)/targets_bad.log || { echo "test-checks: targets missed the outline"; exit 1; }
 	@echo "test-checks: every check failed on its bad input"
+
+# The kit's antenna deck with a stricter diode rule, on the routed GDS. Each
+# layer's ratio counts as unprotected until a diffusion joins the gate's net on
+# that layer or below, so a gate whose driver is joined only on a higher metal
+# is held to the limits without a diode. The deck is written from the kit's at
+# run time and must show each change, or the kit's deck has moved.
+CHECK_GDS ?= $(FINAL_GDS)
+STRICT_ANTENNA_DIR ?= build/strict_antenna
+KIT_DRC_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+
+strict-antenna:
+	@mkdir -p $(STRICT_ANTENNA_DIR)
+	@rm -f $(STRICT_ANTENNA_DIR)/antenna.lyrdb
+	@test -f $(CHECK_GDS) || { echo "FAIL strict_antenna: no file $(CHECK_GDS)"; exit 1; }
+	@test -f $(KIT_DRC_DECKS)/antenna.drc || { echo "FAIL strict_antenna: no file $(KIT_DRC_DECKS)/antenna.drc"; exit 1; }
+
+# Write the strict deck and check each change
+	@echo "strict_antenna: writing $(STRICT_ANTENNA_DIR)/strict.drc from $(KIT_DRC_DECKS)/antenna.drc"
+	@D=$(KIT_DRC_DECKS); \
+	  sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' -e "s|^ *script_dir = .*|script_dir = '$$D'|" $$D/antenna.drc > $(STRICT_ANTENNA_DIR)/strict.drc
+	@deck=$(STRICT_ANTENNA_DIR)/strict.drc; \
+	  grep -qF "put('has_diode', 0)" $$deck && ! grep -qF 'area(d) > 0.16 ? 1 : 0' $$deck \
+	    || { echo "FAIL strict_antenna: the diode flag of the kit's deck was not cleared"; exit 1; }; \
+	  grep -qF '{ "d" => diode, var =>' $$deck && ! grep -qF '{ var =>' $$deck \
+	    || { echo "FAIL strict_antenna: the layer ratios of the kit's deck did not get the diode layer"; exit 1; }; \
+	  grep -qF "area(d) > 0.16 ? 0 : area(#{var}) / area" $$deck \
+	    || { echo "FAIL strict_antenna: the layer ratios of the kit's deck do not test for a diode"; exit 1; }; \
+	  grep -qxF "script_dir = '$(KIT_DRC_DECKS)'" $$deck \
+	    || { echo "FAIL strict_antenna: the kit's deck does not set script_dir on a line of its own"; exit 1; }; \
+	  changed=$$(diff $(KIT_DRC_DECKS)/antenna.drc $$deck | grep -c '^>'); \
+	  [ "$$changed" -eq 4 ] || { echo "FAIL strict_antenna: $$changed lines of the kit's deck changed, not 4"; exit 1; }
+	@echo "strict_antenna: the diode flag, the layer ratios and script_dir are changed"
+
+# Run the deck on whole paths, because klayout takes a relative report path
+# from the folder of the GDS
+	@echo "strict_antenna: running the strict deck on $(CHECK_GDS)"
+	@start=$$(date +%s); \
+	  klayout -b -r $(STRICT_ANTENNA_DIR)/strict.drc -rd input=$(abspath $(CHECK_GDS)) -rd topcell=elblag_trig \
+	    -rd report=$(abspath $(STRICT_ANTENNA_DIR))/antenna.lyrdb > $(STRICT_ANTENNA_DIR)/klayout.log 2>&1 \
+	    || { tail -20 $(STRICT_ANTENNA_DIR)/klayout.log; echo "FAIL strict_antenna: klayout failed, see $(STRICT_ANTENNA_DIR)/klayout.log"; exit 1; }; \
+	  echo "strict_antenna: deck done in $$(( $$(date +%s) - start )) s"
+
+# Judge the report
+	python3 scripts/strict_antenna.py $(STRICT_ANTENNA_DIR)/antenna.lyrdb
+
+# Run the strict antenna check on a report with one marker, a cut report, a
+# report without Ant.i and no report, which must fail, then on a clean report
+# that must pass
+test-strict-antenna:
+	@mkdir -p $(CHECK_DIR)
+	$(call expect_failure,strict_antenna,strict_antenna_marker,python3 scripts/strict_antenna.py \
+	  tests/cases/strict_antenna_marker.lyrdb,1 marker in tests/cases/strict_antenna_marker.lyrdb (Ant.b_Metal2 1))
+	head -c 1500 tests/cases/strict_antenna_clean.lyrdb > $(CHECK_DIR)/strict_antenna_cut.lyrdb
+	$(call expect_failure,strict_antenna,strict_antenna_cut,python3 scripts/strict_antenna.py \
+	  $(CHECK_DIR)/strict_antenna_cut.lyrdb,does not parse)
+	grep -v '<name>Ant.i</name>' tests/cases/strict_antenna_clean.lyrdb > $(CHECK_DIR)/strict_antenna_no_category.lyrdb
+	$(call expect_failure,strict_antenna,strict_antenna_no_category,python3 scripts/strict_antenna.py \
+	  $(CHECK_DIR)/strict_antenna_no_category.lyrdb,has no category Ant.i$$)
+	@rm -f $(CHECK_DIR)/strict_antenna_missing.lyrdb
+	$(call expect_failure,strict_antenna,strict_antenna_missing,python3 scripts/strict_antenna.py \
+	  $(CHECK_DIR)/strict_antenna_missing.lyrdb,no file $(CHECK_DIR)/strict_antenna_missing.lyrdb)
+	@echo "test-checks: strict_antenna on strict_antenna_clean"
+	@python3 scripts/strict_antenna.py tests/cases/strict_antenna_clean.lyrdb > $(CHECK_DIR)/strict_antenna_clean.log 2>&1 \
+	  || { tail -5 $(CHECK_DIR)/strict_antenna_clean.log; echo "test-checks: strict_antenna failed the clean report"; exit 1; }
+	@grep -q "^PASS strict_antenna: 0 markers in 31 categories" $(CHECK_DIR)/strict_antenna_clean.log \
+	  || { echo "test-checks: strict_antenna passed the clean report without its PASS line"; exit 1; }
+	@echo "test-checks: strict_antenna passed strict_antenna_clean as it must"
 
 # Hand-off views of one revision: the timing model against the block's own
 # port timing, and the SDC files. The LEF and pin order are compared with a

@@ -46,6 +46,16 @@ cover only what it does not measure: scan shift through every chain, a
 four-state simulation, clock tree skew and insertion delay, outline and
 chain targets, and the hand-off views against the block's own timing.
 
+`make strict-antenna` is a further check of the project's own, and it is not
+part of `make signoff`. It writes a stricter copy of the kit's KLayout antenna
+deck to `build/strict_antenna/`, runs it on the routed GDS, and fails on any
+marker or on a report that is missing or lacks one of the deck's rule
+categories. In that copy the metal and via area of a gate's net counts against
+the limits for a gate without a diode (Ant.b, Ant.d) until a diffusion joins
+the net on that layer or below. A gate whose driver is joined only on a higher
+metal, as can happen at the SRAM pins, is therefore not taken as protected on
+the lower metals.
+
 ## RTL freeze
 
 The RTL was frozen at commit 1d0747b, which gave each SRAM wrapper its own
@@ -121,8 +131,9 @@ revision is signed off, and release 1.0 is not tagged.
   differ by about 0.35 ns at the fast corner.
 - The first pass-through stage is gated on `pt_in_valid`, which puts an
   input pin on a clock gate's enable.
-- The stricter antenna deck of the kit's closing notes has not been run. The
-  kit's extra DRC rules passed on run 13's GDS (`make extra-drc`).
+- The stricter antenna deck of the kit's closing notes (`make strict-antenna`)
+  has not been run on a routed GDS. The kit's extra DRC rules passed on run
+  13's GDS (`make extra-drc`).
 
 ## Using the repository
 
@@ -134,7 +145,7 @@ uses and stops if one of the others is missing.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: sign-off's lock, design, bench, mutant and coverage checks, the trigger path unit test, the bank proofs, the flow through detailed placement with its checks, sign-off's early run on the placed database, the floorplan and scan target checks and their bad inputs, and the lock, design and bench checks of both ECO configurations |
+| `make ci` | The test command: sign-off's lock, design, bench, mutant and coverage checks, the trigger path unit test, the bank proofs, the flow through detailed placement with its checks, sign-off's early run on the placed database, the floorplan and scan target checks and their bad inputs, the strict antenna check on its test reports, and the lock, design and bench checks of both ECO configurations |
 | `make detail` | Synthesis, floorplan, scan, grid, global and detailed placement |
 | `make finish` | The flow on to the routed, filled database and the GDS |
 | `make views` | Hand-off views in `build/views/elblag_trig/` |
@@ -145,6 +156,7 @@ uses and stops if one of the others is missing.
 | `make check-views` | The views check: the Liberty models against the block's own port timing, the SDC files, and with `VIEWS_OTHER` the LEF and pin order of two revisions |
 | `make buffer-causes` | Buffers and ties by cause (`CAUSES_STAGE=postroute` and so on) |
 | `make extra-drc` | The kit's DRC deck with its extra rules, on the routed GDS (about an hour) |
+| `make strict-antenna` | The kit's antenna deck with the stricter diode rule, on the routed GDS (`CHECK_GDS` for another), judged by `scripts/strict_antenna.py`. Not part of `make signoff` |
 | `make eco1-src`, `make eco2-src` | Patched copies of the sources for the ECO revisions |
 
 Every stage writes a checkpoint under `build/flow/STAGE/` and is redone when
