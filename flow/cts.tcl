@@ -233,6 +233,86 @@ if {$sram_clock_plan eq "early"} {
   global_connect
 }
 
+# Loads of a clock net, and the nets below its buffers and clock gates
+proc clock_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+proc clock_outputs {iterm} {
+  set nets {}
+  set master [[$iterm getInst] getMaster]
+  if {[$master isBlock] || [[$iterm getMTerm] getName] ni {A CLK}} {
+    return $nets
+  }
+  if {[string match sg13g2_*df* [$master getName]]} {
+    return $nets
+  }
+  foreach output [[$iterm getInst] getITerms] {
+    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+      lappend nets [$output getNet]
+    }
+  }
+  return $nets
+}
+
+# Halve a list of pins across the wider side of their spread until each
+# part has at most limit pins
+proc bisect_pins {iterms limit} {
+  if {[llength $iterms] <= $limit} {
+    return [list $iterms]
+  }
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set sorted [lsort -integer -index 1 [lmap iterm $iterms {
+    list $iterm [lindex [[$iterm getInst] getLocation] $axis]
+  }]]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat \
+    [bisect_pins [lmap pair [lrange $sorted 0 $half-1] {lindex $pair 0}] $limit] \
+    [bisect_pins [lmap pair [lrange $sorted $half end] {lindex $pair 0}] $limit]]
+}
+
+# Split each clock net that the tree builder left over the fanout limit into
+# groups of loads by place, each behind a buffer at its centre. The builder
+# hung 16 leaf buffers on the root buffer of three compact gated nets (run
+# 14), although it keeps within the limit elsewhere.
+set queue [list [[$block findBTerm clk] getNet] [[$block findBTerm ring_clk] getNet]]
+set splits 0
+while {[llength $queue]} {
+  set net [lindex $queue 0]
+  set queue [lrange $queue 1 end]
+  set loads [clock_loads $net]
+  if {[llength $loads] > $max_fanout} {
+    set groups [bisect_pins $loads $max_fanout]
+    if {[llength $groups] > $max_fanout} {
+      error "cts: clock net [$net getName] has [llength $loads] loads, too many to split once"
+    }
+    set part 0
+    foreach group $groups {
+      split_sinks $cts_split_buffer "clock_split_${splits}_$part" $group [list A $net] X
+      incr part
+    }
+    puts "cts: split clock net [$net getName] with [llength $loads] loads into [llength $groups] buffered groups"
+    incr splits
+  }
+  foreach iterm [clock_loads $net] {
+    lappend queue {*}[clock_outputs $iterm]
+  }
+}
+global_connect
+
 # Check the fanout of every clock net, from the clock ports down through
 # buffers and clock gates
 set queue [list [[$block findBTerm clk] getNet] [[$block findBTerm ring_clk] getNet]]

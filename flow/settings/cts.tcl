@@ -9,6 +9,7 @@ set cts_cluster_diameter 60
 set cts_buffer_distance 150
 set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_root_buffer sg13g2_buf_16
+set cts_split_buffer sg13g2_buf_8
 
 # Delay cells at the root of ring_clk, added until its mean insertion delay
 # is within the tolerance of clk's at the slow corner
