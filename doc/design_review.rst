@@ -125,43 +125,43 @@ The band B regions and the clock tree plan of run 13 replaced those of run
 12 and were reviewed against the specification, the plan and run 12's record
 alone. The findings and what was done with each:
 
-====  ========================================  =========  ========================================  ==============================
-ID    Failing case                              Severity   Fix                                       Covered by
-====  ========================================  =========  ========================================  ==============================
-R1    The write data still runs 2.1 to 2.8 mm  serious    Not changed in the RTL. Without the       Run 13: no write port path
-      from ``sample_data`` to the 12 write                 tree's skew and the sg13g2_buf_1 fanout   among the worst setup paths
-      ports in one cycle. Without run 12's                 buffers, which repair no longer uses,     on the global routes; the
-      1.67 ns of skew the path is still about              the broadcast is repaired with strong     sign-off figure is in the run
-      -0.28 ns at sign-off. A register stage               buffers. A register stage per band        record
-      per band would cure it.                              stays the fix if sign-off still fails
-                                                           it.
-R2    The tree builder's balance is assumed,   serious    Gates stand at their registers, gates     Run 13, clock and global
-      and run 12 showed it leaving gated                   get a copy per region and ungated         route stages, and the clock
-      branches 1.67 ns short.                              registers a buffer per region, so every   tree script on the routed
-                                                           branch is compact. A second balance on    design
-                                                           the global routes was tried and made
-                                                           setup worse. The clock stage fails on a
-                                                           clock net over the fanout limit.
-R3    Buffers every 150 um put more leaf       moderate   The clock stage counts the loads of       Run 13, clock stage; clock
-      clusters in reach of one buffer than at              every clock net and stops above 8; it     pin slew at sign-off
-      100 um, over the fanout limit, and                   passed at 150 um and failed at 200 um.
-      longer segments slow the clock edges.                Clock pin slew is held at sign-off.
-R4    The regions as written (912 to 1,300)    moderate   The table gave die coordinates where the  Plan, Regions (core
-      overlap the north write port strips.                 plan uses core ones. The fences run from  coordinates)
-                                                           900 to 1,288 um in the core, between the
-                                                           strips.
-R5    At a density of 0.45 the padded cells   moderate   Kept: global placement converged in the   Run 13, placement and detail
-      fill the regions to the placer's target              regions and the detail stage met setup    stages
-      of 0.60, with no margin.                             before the tree (+0.031 ns). A denser
-                                                           unit would fail placement visibly.
-R6    Leaves of 8 registers leave no room for  moderate   ECO 2's flip-flop joins a leaf with       ECO 2 record
-      ECO 2's flip-flop within the fanout                  fewer than 8 registers; many leaves
-      limit.                                               have fewer.
-R7    ECO 1's cells would go to band B's east  moderate   The plan now states that ECO 1 places     ECO 1 record (stage slack)
-      end, 640 um from the carrier loop.                   its cells at the centre of the cells
-                                                           they connect to, in or beside the
-                                                           carrier loop region.
-====  ========================================  =========  ========================================  ==============================
+==  =======================================  ========  ========================================  =============================
+ID  Failing case                             Severity  Fix                                       Covered by
+==  =======================================  ========  ========================================  =============================
+R1  The write data still runs 2.1 to 2.8 mm  serious   Not changed in the RTL. Without the       Run 13: no write port path
+    from ``sample_data`` to the 12 write               tree's skew and the sg13g2_buf_1 fanout   among the worst setup paths
+    ports in one cycle. Without run 12's               buffers, which repair no longer uses,     on the global routes; the
+    1.67 ns of skew the path is still about            the broadcast is repaired with strong     sign-off figure is in the run
+    -0.28 ns at sign-off. A register stage             buffers. A register stage per band        record
+    per band would cure it.                            stays the fix if sign-off still fails
+                                                       it.
+R2  The tree builder's balance is assumed,   serious   Gates stand at their registers, gates     Run 13, clock and global
+    and run 12 showed it leaving gated                 get a copy per region and ungated         route stages, and the clock
+    branches 1.67 ns short.                            registers a buffer per region, so every   tree script on the routed
+                                                       branch is compact. A second balance on    design
+                                                       the global routes was tried and made
+                                                       setup worse. The clock stage fails on a
+                                                       clock net over the fanout limit.
+R3  Buffers every 150 um put more leaf       moderate  The clock stage counts the loads of       Run 13, clock stage; clock
+    clusters in reach of one buffer than at            every clock net and stops above 8; it     pin slew at sign-off
+    100 um, over the fanout limit, and                 passed at 150 um and failed at 200 um.
+    longer segments slow the clock edges.              Clock pin slew is held at sign-off.
+R4  The regions as written (912 to 1,300)    moderate  The table gave die coordinates where the  Plan, Regions (core
+    overlap the north write port strips.               plan uses core ones. The fences run from  coordinates)
+                                                       900 to 1,288 um in the core, between the
+                                                       strips.
+R5  At a density of 0.45 the padded cells    moderate  Kept: global placement converged in the   Run 13, placement and detail
+    fill the regions to the placer's target            regions and the detail stage met setup    stages
+    of 0.60, with no margin.                           before the tree (+0.031 ns). A denser
+                                                       unit would fail placement visibly.
+R6  Leaves of 8 registers leave no room for  moderate  ECO 2's flip-flop joins a leaf with       ECO 2 record
+    ECO 2's flip-flop within the fanout                fewer than 8 registers; many leaves
+    limit.                                             have fewer.
+R7  ECO 1's cells would go to band B's east  moderate  The plan now states that ECO 1 places     ECO 1 record (stage slack)
+    end, 640 um from the carrier loop.                 its cells at the centre of the cells
+                                                       they connect to, in or beside the
+                                                       carrier loop region.
+==  =======================================  ========  ========================================  =============================
 
 The review also found that the plan left some figures out of date or
 unstated: the sink counts and chain lengths of runs 4 and 5, the corner at
