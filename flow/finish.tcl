@@ -13,6 +13,23 @@ foreach net {VDD VSS} {
   check_power_grid -net $net
 }
 
+# Rename each net that has the name of an instance. insert_buffer numbers a
+# new buffer and its net from one counter, so with one base name for both
+# the detail stage gave each SRAM read data buffer and its input net the same
+# name (sram_read4883), which a Verilog netlist cannot hold (run 14).
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] eq "NULL"} continue
+  set new_name ${name}_net
+  if {[$block findNet $new_name] ne "NULL" || [$block findInst $new_name] ne "NULL"} {
+    error "finish: cannot rename net $name, $new_name is taken"
+  }
+  $net rename $new_name
+  incr renamed
+}
+puts "finish: renamed $renamed nets that had an instance's name"
+
 # Write the database, DEF and netlist before extraction, which drops the
 # router's patches
 write_stage final
