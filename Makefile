@@ -120,7 +120,7 @@ $(call stage_odb,route): $(FLOW_DIR)/route/inputs.sha
 	$(call run_stage,route,$(OPENROAD) flow/route.tcl)
 
 # Repair on the extracted routes
-$(FLOW_DIR)/postroute/inputs.sha: $(call stage_odb,route) flow/extract.tcl flow/postroute.tcl flow/settings/postroute.tcl flow/settings/route.tcl flow/settings/finish.tcl flow/settings/place.tcl $(FLOW_COMMON) FORCE
+$(FLOW_DIR)/postroute/inputs.sha: $(call stage_odb,route) flow/extract.tcl flow/scale_spef.py flow/postroute.tcl flow/settings/postroute.tcl flow/settings/route.tcl flow/settings/finish.tcl flow/settings/place.tcl $(FLOW_COMMON) FORCE
 	$(stamp)
 
 $(call stage_odb,postroute): $(FLOW_DIR)/postroute/inputs.sha

@@ -36,9 +36,17 @@ proc net_pins {} {
   return $pins
 }
 
-# Time the extracted routes. Some nets that cross an SRAM row were routed
-# far longer than their global route, so repair starts from extraction.
-read_spef $stage/route.spef
+# Time the extracted routes as sign-off does, the slow corner on maximum RC
+# and the fast corner on minimum RC, scaled from the nominal extraction. On
+# the nominal extraction alone, the read multiplexer's select path met setup
+# by 0.216 ns after repair and missed by 0.142 ns at sign-off, and an SRAM
+# read address pin read 0.84 ns of slew against 0.595 ns (run 14). Some nets
+# that cross an SRAM row were routed far longer than their global route, so
+# repair starts from extraction.
+foreach {corner factor} [list slow $post_max_cap_scale fast $post_min_cap_scale] {
+  exec python3 flow/scale_spef.py $stage/route.spef $stage/route_$corner.spef $factor >@ stdout 2>@ stderr
+  read_spef -corner $corner $stage/route_$corner.spef
+}
 report_corners "extracted"
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $stage/electrical_before.rpt
 
