@@ -11,7 +11,7 @@ CHECK_DIR := build/checks
 CHECK_OPENROAD := openroad -no_init -no_splash -threads 1 -exit
 
 .PHONY: check-scan-shift check-four-state check-clock-tree check-targets checks test-checks
-.PHONY: strict-antenna test-strict-antenna
+.PHONY: strict-antenna test-strict-antenna test-scale-spef
 
 check-scan-shift:
 	python3 scripts/scan_shift.py $(CHECK_ODB) --chains $(CHECK_CHAINS)
@@ -40,7 +40,7 @@ fi
 endef
 
 # Write each bad input from the given database, then run its check on it
-test-checks: test-strict-antenna
+test-checks: test-strict-antenna test-scale-spef
 	@mkdir -p $(CHECK_DIR)
 	SOURCE_ODB=$(CHECK_ODB) CHAIN_REPORT=$(CHECK_CHAINS) BAD_ODB=$(CHECK_DIR)/scan_shift_bad.odb \
 	  $(CHECK_OPENROAD) tests/cases/scan_shift_bad.tcl > $(CHECK_DIR)/scan_shift_bad_write.log 2>&1
@@ -175,3 +175,23 @@ test-check-views:
 	$(call expect_views_failure,views_missing,python3 scripts/check_views.py $(CHECK_VIEWS_DIR)/views_missing \
 	  --out $(CHECK_VIEWS_DIR)/views_missing_run,"no file $(CHECK_VIEWS_DIR)/views_missing/elblag_trig_shift.sdc")
 	@echo "test-check-views: the views check failed on both bad folders"
+
+# Scale the capacitance of a SPEF file with a capacitance line that has no
+# value, which must stop, and of the same file with the value, which must
+# scale both capacitances
+test-scale-spef:
+	@mkdir -p $(CHECK_DIR)
+	@echo "test-checks: scale_spef on scale_spef_bad"
+	@if python3 flow/scale_spef.py tests/cases/scale_spef_bad.spef $(CHECK_DIR)/scale_spef_bad.spef 1.12 \
+	  > $(CHECK_DIR)/scale_spef_bad.log 2>&1; then \
+	  echo "test-checks: scale_spef passed scale_spef_bad"; exit 1; \
+	fi
+	@grep -q "scale_spef_bad.spef:17: cannot read the capacitance line" $(CHECK_DIR)/scale_spef_bad.log \
+	  || { echo "test-checks: scale_spef stopped without naming the bad line"; exit 1; }
+	@echo "test-checks: scale_spef stopped on scale_spef_bad as it must"
+	@echo "test-checks: scale_spef on scale_spef_good"
+	@python3 flow/scale_spef.py tests/cases/scale_spef_good.spef $(CHECK_DIR)/scale_spef_good.spef 1.12 \
+	  > $(CHECK_DIR)/scale_spef_good.log 2>&1 || { cat $(CHECK_DIR)/scale_spef_good.log; exit 1; }
+	@grep -qx "\\*D_NET net_a 0.00224" $(CHECK_DIR)/scale_spef_good.spef && grep -qx "2 u2:A 0.00112" $(CHECK_DIR)/scale_spef_good.spef \
+	  || { echo "test-checks: scale_spef did not scale the net's capacitance by 1.12"; exit 1; }
+	@echo "test-checks: scale_spef scaled scale_spef_good by 1.12 as it must"
