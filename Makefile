@@ -132,7 +132,15 @@ FINAL_GDS := $(FLOW_DIR)/final/$(DESIGN).gds
 finish: $(FINAL_GDS)
 
 # Final database, DEF, netlist, parasitics and GDS
-$(FLOW_DIR)/final/inputs.sha: $(call stage_odb,postroute) flow/finish.tcl flow/stream.py flow/settings/finish.tcl $(FLOW_COMMON) FORCE
+# Buffers at the SRAM inputs that the routes leave over the slew bound
+$(FLOW_DIR)/pin_repair/inputs.sha: $(call stage_odb,postroute) flow/extract.tcl flow/scale_spef.py flow/pin_repair.tcl flow/settings/postroute.tcl flow/settings/route.tcl flow/settings/finish.tcl flow/settings/place.tcl $(FLOW_COMMON) FORCE
+	$(stamp)
+
+$(call stage_odb,pin_repair): $(FLOW_DIR)/pin_repair/inputs.sha
+	$(call run_stage,extract,EXTRACT_ODB=$(call stage_odb,postroute) EXTRACT_SPEF=$(@D)/postroute.spef $(OPENROAD) flow/extract.tcl)
+	$(call run_stage,pin_repair,$(OPENROAD) flow/pin_repair.tcl)
+
+$(FLOW_DIR)/final/inputs.sha: $(call stage_odb,pin_repair) flow/finish.tcl flow/stream.py flow/settings/finish.tcl $(FLOW_COMMON) FORCE
 	$(stamp)
 
 $(FINAL_GDS): $(FLOW_DIR)/final/inputs.sha

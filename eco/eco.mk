@@ -139,13 +139,13 @@ $$(call ECO_ODB,$(1),eco): build/$(1)/flow/eco/inputs.sha
 	$$(call run_stage,eco,FLOW_DIR=build/$(1)/flow ECO_NAME=$(1) ECO_START_ODB=$$($(1)_start_odb) ECO_START_SPEF=$$($(1)_start_spef) ECO_SYNTH=build/$(1)/flow/synth/$(DESIGN).synth.v $(ECO_OPENROAD) eco/eco.tcl)
 
 # Final database, DEF, netlist, parasitics and GDS by the base's finish
-# script, which reads the postroute checkpoint: here the ECO's database
+# script, which reads the pin_repair checkpoint: here the ECO's database
 build/$(1)/flow/final/inputs.sha: $$(call ECO_ODB,$(1),eco) flow/finish.tcl flow/stream.py flow/settings/finish.tcl $(FLOW_COMMON) FORCE
 	$$(stamp)
 
 build/$(1)/flow/final/$(DESIGN).gds: build/$(1)/flow/final/inputs.sha
-	@mkdir -p build/$(1)/flow/postroute
-	@ln -sfn ../eco/$(DESIGN).odb build/$(1)/flow/postroute/$(DESIGN).odb
+	@mkdir -p build/$(1)/flow/pin_repair
+	@ln -sfn ../eco/$(DESIGN).odb build/$(1)/flow/pin_repair/$(DESIGN).odb
 	$$(call run_stage,finish,FLOW_DIR=build/$(1)/flow QT_QPA_PLATFORM=offscreen $(ECO_OPENROAD) flow/finish.tcl)
 
 # Loop filter stage slack on the ECO's own database

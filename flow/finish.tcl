@@ -2,7 +2,7 @@
 source flow/load.tcl
 source flow/settings/finish.tcl
 set ::clock_tree_built 1
-read_stage postroute
+read_stage pin_repair
 set block [ord::get_db_block]
 set stage $out/final
 file mkdir $stage
