@@ -4,6 +4,7 @@ source flow/settings/place.tcl
 source flow/settings/route.tcl
 source flow/settings/finish.tcl
 source flow/settings/postroute.tcl
+source flow/settings/pin_repair.tcl
 set ::clock_tree_built 1
 read_stage postroute
 set_routing_layers -signal $route_min_layer-$route_max_layer -clock $route_min_layer-$route_max_layer
