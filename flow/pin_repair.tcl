@@ -24,9 +24,12 @@ foreach {corner factor} [list slow $post_max_cap_scale fast $post_min_cap_scale]
 # SRAM input's wire as a Steiner tree, which crosses the macro, while its
 # route runs round the macro to the pin edge: bank 7's B_ADDR[2] read 0.657
 # ns at the slow corner against 0.595 ns, and 0.466 ns at the fast corner
-# against 0.38 ns, after repair on maximum RC (run 14).
+# against 0.38 ns, after repair on maximum RC (run 14). The clock pins
+# belong to the tree and are left out.
 set slow_pins {}
 foreach pin [get_pins -of_objects [get_cells -filter "ref_name == $sram_master" *] -filter "direction == input"] {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {[[$iterm getNet] getSigType] eq "CLOCK" || [[$iterm getMTerm] getSigType] eq "CLOCK"} continue
   if {[get_property $pin slew_max] > $pin_repair_slew} {
     lappend slow_pins $pin
   }
