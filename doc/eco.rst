@@ -203,7 +203,7 @@ views             ``flow/views.tcl``                        ``build/views/elblag
 ================  ========================================  ============================================
 
 The ``final`` stage runs the base's own finish script, which reads the
-``postroute`` checkpoint. In an ECO that checkpoint is a link to the ECO
+``pin_repair`` checkpoint. In an ECO that checkpoint is a link to the ECO
 stage's database. The synthesis stage follows the content of the copy's RTL
 alone, so an edit of a document or a test in the base does not synthesize
 and route the revision again. The term stage slack is timed at the slow

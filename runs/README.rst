@@ -25,6 +25,7 @@ Run                            Commit   Stage    WNS (ns)  TNS (ns)  Hold    Ove
 `11 <11_fences.rst>`_          0b47caa  global   -0.173    -1.5      -0.277  0         --   --
 `12 <12_frozen_signoff.rst>`_  a7b1641  signoff  -1.944    -45.89    +0.004  0         0    2,052,943
 `13 <13_closure.rst>`_         ec14065  signoff  -0.612    -4.587    +0.099  0         0    2,001,960
+`14 <14_write_turn.rst>`_      4632563  signoff  +0.330    0.000     +0.063  0         0    1,976,494
 =============================  =======  =======  ========  ========  ======  ========  ===  ==========
 
 Run 1 gives the cells of synthesis alone, without the SRAMs. Run 2 stopped in
@@ -44,11 +45,22 @@ legalization, on the flow scripts as committed in 0b47caa. Run 12 is
 ``make signoff`` from a clean checkout on the frozen RTL with the fences.
 Run 13 is ``make signoff`` on a fresh clone of ec14065 with a copy of the
 build folder whose stages it had built, so that it went on from the finish
-stage; its regions are by unit and its clock tree by region.
+stage; its regions are by unit and its clock tree by region. Run 14 was
+built stage by stage in the build folder as the flow changed, and every stage
+of its closing database has the inputs of commit 4632563; ``make signoff``
+then ran the sign-off command, the project's checks and the ECO revisions on
+it. It is the first run with SIGNOFF PASS.
 
 RTL freeze: the RTL was frozen at commit 1d0747b, and run 12 is the first
 whole run on it. After the freeze, an RTL change needs a reason from a
-report, a review or a failing test.
+report, a review or a failing test. Run 14 is the first run on the one
+change since, commit a922d75, whose reason is run 13's setup miss on the
+write gates.
+
+The routed design of run 14:
+
+.. image:: img/routed_14.png
+   :width: 720
 
 The routed design of run 13, with the SRAM rows, the Metal5 wires over the
 centre rows and the TopMetal1 supply straps:
