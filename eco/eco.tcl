@@ -171,13 +171,22 @@ puts [format "eco: placed %d new cells with %d cells locked, at most %.1f um fro
 global_connect
 
 # Hold every net and cell of the start database for the resizer, but the
-# cells on a new net, which buffering must reach. Those keep their masters:
-# the repair may not resize them, and any that it does is put back.
+# nets that reach a new cell and the cells on them, which buffering must
+# reach. Those cells keep their masters: the repair may not resize them, and
+# any that it does is put back. A start net that a new cell loads stays free
+# too, since the resizer stops on a dont_touch net when it moves a load off
+# it (ODB-0372 on the D net of proportional_term[0] in run 14).
 proc hold_start_design {hold} {
   global original before
   set freed {}
   foreach net [[ord::get_db_block] getNets] {
-    if {[dict exists $before [$net getName]]} {
+    set new_pins 0
+    foreach iterm [$net getITerms] {
+      if {![dict exists $original [[$iterm getInst] getName]]} {
+        incr new_pins
+      }
+    }
+    if {[dict exists $before [$net getName]] && !$new_pins} {
       $net setDoNotTouch $hold
       continue
     }
