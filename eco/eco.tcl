@@ -213,7 +213,11 @@ estimate_parasitics -placement
 set freed [hold_start_design 1]
 set cells [llength [$block getInsts]]
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_wire_length $max_wire_length
-repair_timing -setup -hold -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin
+# Swap no pins, clone no gates and remove no buffers, since each would rewire
+# a start cell: a pin swap on a start cell beside the new ones stopped the
+# stage on its dont_touch input net (ODB-0372, run 14).
+repair_timing -setup -hold -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin \
+  -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
 hold_start_design 0
 dict for {inst_name master} $freed {
   set inst [$block findInst $inst_name]
