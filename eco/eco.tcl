@@ -180,6 +180,7 @@ proc hold_start_design {hold} {
   global original before
   set freed {}
   foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
     set new_pins 0
     foreach iterm [$net getITerms] {
       if {![dict exists $original [[$iterm getInst] getName]]} {
