@@ -47,7 +47,7 @@ run:
    make check-views VIEWS=build/views/elblag_trig_eco2 VIEWS_OTHER=build/views/elblag_trig
 
 ``make signoff`` builds the views of all three revisions: the base in run
-13, and ECO 1 and ECO 2 on run 13's routed base.
+14, and ECO 1 and ECO 2 on run 14's routed base.
 
 Deliverables
 ------------
@@ -107,7 +107,7 @@ Outline and pins
 The die is 2,952 x 1,476 um, with the long edges north and south, around a
 core of 2,911.7 x 1,455.3 um. The LEF is the reference. Every input enters
 through an sg13g2_buf_2 at its pin, and every output leaves through one
-(run 13).
+(run 14).
 
 ======  ==========================================================  =======  ========
 Edge    Ports                                                       Layer    Pitch
@@ -149,10 +149,10 @@ Ports                           Outside   Inside    Drive or load
                                                     ``ring_clk``
 ==============================  ========  ========  ==================================
 
-``clk`` reaches the block's registers 2.83 to 3.31 ns after the edge at the
-sg13g2_buf_8 in front of its pin at the slow corner (mean 2.97 ns), and 1.31
-to 1.68 ns at the fast corner, without derates (run 13); ``ring_clk`` reaches
-its registers 3.17 to 3.34 ns and 1.34 to 1.42 ns after its edge. Your clock tree
+``clk`` reaches the block's registers 2.74 to 3.28 ns after the edge at the
+sg13g2_buf_8 in front of its pin at the slow corner (mean 2.98 ns), and 1.31
+to 1.60 ns at the fast corner, without derates (run 14); ``ring_clk`` reaches
+its registers 3.09 to 3.34 ns and 1.31 to 1.46 ns after its edge. Your clock tree
 must allow for this insertion delay when it balances the block against its
 neighbours.
 
@@ -230,8 +230,8 @@ Static IR drop is limited to 3% per rail (36 mV at the typical 1.20 V). In
 a hierarchy the drops of the levels add, so the limit is shared out. The
 block's share is the drop from its TopMetal1 pins to its cell rails and SRAM
 pins, with every TopMetal1 pin fed as a source at the power of the block's
-workload run. Its sign-off holds that share to 3%, and run 13 measured
-0.11% (1.4 mV) at 66.5 mW. The drop in your TopMetal2 grid, bumps and
+workload run. Its sign-off holds that share to 3%, and run 14 measured
+0.11% (1.3 mV) at 66.3 mW. The drop in your TopMetal2 grid, bumps and
 package up to the block's pins adds to it. If the chip holds 3% from bump to
 cell, that leaves 2.89% for your share. If your grid reaches only some of the straps, the block's own drop
 rises above what was signed off.
@@ -270,8 +270,8 @@ Scan
 ----
 
 The block has 8 scan chains on ``scan_in[7:0]`` and ``scan_out[7:0]``, with
-``scan_en`` and ``scan_mode``. Four chains hold 556 flip-flops and four hold
-555, 4,444 in all (run 12). Each ``scan_out`` pin is driven through a
+``scan_en`` and ``scan_mode``. Each chain holds 557 flip-flops, 4,456 in
+all (run 14). Each ``scan_out`` pin is driven through a
 sg13g2_buf_2. Hold ``scan_en`` and ``scan_mode`` at 0 in functional mode.
 
 To shift, set both to 1 and drive ``clk`` and ``ring_clk`` from the same
@@ -299,10 +299,10 @@ Hold at the SRAM inputs, and the delay     SRAM Liberty hold, slow and fast    +
 cells in front of them                                                         (views)
 Capture buffer read, multicycle of 2       SRAM Liberty clock-to-output        +3.245 ns setup slack at slow
                                            (5.25 ns at slow)                   (views)
-SRAM clock pin arrival                     SRAM Liberty pin capacitance        2.91 to 3.36 ns at slow (run 13)
+SRAM clock pin arrival                     SRAM Liberty pin capacitance        2.99 to 3.35 ns at slow (run 14)
 Every fast figure through the SRAMs        SRAM Liberty at -55 C, with the
                                            cells at -40 C
-Static IR drop and power                   SRAM Liberty power, no drop inside  0.11% at 66.5 mW (run 13)
+Static IR drop and power                   SRAM Liberty power, no drop inside  0.11% at 66.3 mW (run 14)
                                            the macros
 DRC and LVS                                Kit GDS for DRC, the SRAMs as       Clean
                                            black boxes in LVS

@@ -176,3 +176,15 @@ What was not run or not met
   maximum RC. Clock pin slew is judged at the typical corner (150 ps), where
   it passes.
 - The unit map of run 14 was not drawn; the unit maps of run 13 stand.
+- ``make strict-antenna`` on the GDS of 14c: 8 markers, Ant.b on Metal4 to
+  TopMetal2 for the two gate areas of bank 8's ``write_data_q[10]``, at
+  (2120.9, 898.4) and (2121.1, 896.8) um. Sign-off's antenna check passed.
+- The kit's extra DRC rules were started on the GDS of 14c and had not
+  finished when this record was written.
+- The ECO revisions: ``make signoff`` went on to ECO 1, whose stage stopped
+  in the repair of the new cells (ODB-0372 on a dont_touch start net, twice)
+  and then counted every start cell as beside a new one through the supply
+  nets. With the three fixes to ``eco/eco.tcl``, the fourth try applied the
+  patch (96 cells) and its repair (10 cells, 140 start cells beside new
+  ones); it had not finished detailed routing when this record was written.
+  ECO 2 was not started.

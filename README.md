@@ -16,29 +16,19 @@ The block is one flat level, `elblag_trig`, in IHP SG13G2 at 140 MHz, hardened
 once and placed twice on the ASIC. Two ECO revisions, `elblag_trig_eco1` and
 `elblag_trig_eco2`, are applied to its routed database.
 
-![Routed layout, run 13](runs/img/routed_13.png)
+![Routed layout, run 14](runs/img/routed_14.png)
 
 ## Status
 
-Neither revision is signed off. Run 13 (`runs/13_closure.rst`) is `make
-signoff` on a clone of commit ec14065, which rebuilt the base to the GDS and
-the views, ran the sign-off command on it with `--record`, and then the
-project's own scripts. The command's verdict on the base was SIGNOFF FAIL,
-with 25 items passed, among them DRC, LVS, routing, antennas, IR drop,
-crossings, equivalence, gate-level simulation, coverage, mutants and the RTL
-comparison. Two misses remain, each in `signoff/pending` with its figure and
-cause, and with that list slack and electrical are OPEN and clocks passes:
-
-- Setup misses by 0.612 ns at the slow corner on 23 endpoints, the clock
-  gating checks of the SRAM write gates, whose enable crosses the die from
-  the capture controller while each gate's clock pin leads its registers.
-- Nine SRAM read data outputs are over their 64 fF capacitance limit at the
-  slow corner (71.4 fF at worst).
-
-Hold, port skew, clock pin slew, slew, fanout and the port buffers pass in
-both modes at every corner, and the project's scan shift, four-state, clock
-tree and targets scripts pass on run 13. The ECO revisions are built from
-run 13's routed base by `make signoff`; their state is given below.
+The base, `elblag_trig`, is signed off: run 14 (`runs/14_write_turn.rst`),
+whose every stage has the inputs of commit 4632563, gave SIGNOFF PASS with
+29 items passed and `signoff/pending` empty, among them setup and hold in
+both modes at every corner, slew, capacitance and fanout, port skew, clock
+pin slew, DRC, LVS, routing, antennas, IR drop, crossings, equivalence,
+gate-level simulation, coverage, mutants and the RTL comparison. The
+project's scan shift, four-state, clock tree and targets scripts pass on
+it. The ECO revisions are built from run 14's routed base by `make
+signoff`; their state is given below.
 
 The sign-off command `signoff` is the project's sign-off: only its verdict
 SIGNOFF PASS signs the block off. The project's own scripts in `scripts/`
@@ -59,55 +49,67 @@ the lower metals.
 ## RTL freeze
 
 The RTL was frozen at commit 1d0747b, which gave each SRAM wrapper its own
-write port register (the worst routed path of run 9). `rtl/` has not changed
-since. From there on, an RTL change needs a reason from a report, a review
-or a failing test, named in its commit. The outline stands at freeze: the
-measured cells give 45.8% by the plan's formula (run 11).
+write port register (the worst routed path of run 9). It has changed once
+since, in commit a922d75, for run 13's setup miss on the clock gating checks
+of the write gates: each bank's write gate now opens for the bank's turn,
+decoded from a second register of the write pointer that drives only the
+write ports, and the write enable still follows the commit, so the write
+latency is unchanged. The bank range proof shows that the copy equals the
+pointer, and the bench, coverage and mutants passed on the new RTL. From
+here on, an RTL change needs a reason from a report, a review or a failing
+test, named in its commit. The outline stands at freeze: the measured cells
+give 45.8% by the plan's formula (run 11).
 
 ## Targets and results
 
 Figures come from the runs named in the last column, recorded in
-`runs/README.rst`. Run 13 is `make signoff` on a clone of commit ec14065.
-The bench, coverage and mutant figures are those of run 13's sign-off.
+`runs/README.rst`. Run 14's closing database has the stage inputs of commit
+4632563. The bench, coverage and mutant figures are those of run 14's
+sign-off.
 
 | Target | Specification | Base, measured | Run |
 |---|---|---|---|
-| Main clock, slow corner, setup | 7.142 ns (140 MHz), WNS >= 0 | -0.612 ns, 23 endpoints (routed) | 13 |
-| Placed timing before the tree | WNS no worse than -0.36 ns | +0.031 ns | 13 |
-| Hold, every mode and corner | >= 0 | +0.099 ns | 13 |
-| Port skew | 0.5 ns in func, 1.2 ns in shift | 0.194 ns | 13 |
-| Clock pin slew, typical | 150 ps | 64 ps | 13 |
-| clk skew and mean insertion delay, registers | no limit; a few hundred ps as the aim | 0.487 ns, 2.971 ns at slow; 0.371 ns, 1.411 ns at fast | 13 |
-| ring_clk skew and mean insertion delay | no limit | 0.162 ns, 3.278 ns at slow; 0.080 ns, 1.394 ns at fast | 13 |
-| ECO 1 stage slack in the base | >= 2.5 ns | 3.980 ns routed (flow's extraction, slow, OCV) | 13 |
-| Throughput | 1000 samples per kcycle | 1000 | 13, bench |
+| Main clock, slow corner, setup | 7.142 ns (140 MHz), WNS >= 0 | +0.330 ns (routed, max RC, OCV) | 14 |
+| Placed timing before the tree | WNS no worse than -0.36 ns | +0.026 ns | 14 |
+| Hold, every mode and corner | >= 0 | +0.063 ns (fast, shift) | 14 |
+| Port skew | 0.5 ns in func, 1.2 ns in shift | 0.143 ns | 14 |
+| Clock pin slew, typical | 150 ps | 67 ps | 14 |
+| clk skew and mean insertion delay, registers | no limit; a few hundred ps as the aim | 0.549 ns, 2.975 ns at slow; 0.290 ns, 1.422 ns at fast | 14 |
+| ring_clk skew and mean insertion delay | no limit | 0.242 ns, 3.262 ns at slow; 0.148 ns, 1.398 ns at fast | 14 |
+| ECO 1 stage slack in the base | >= 2.5 ns | 2.701 ns routed (the integral term; flow's extraction, slow, OCV) | 14 |
+| Throughput | 1000 samples per kcycle | 1000 | 14, bench |
 | Carrier loop, new phase | within 9 cycles | 7 cycles | trigger path specification |
 | Timing loop, new interval | within 12 cycles | 8 cycles | trigger path specification |
-| Cells | about 32,000 (planned, corrected to about 38,800) | 42,430 after synthesis, mapped by unit; 56,708 routed with buffers and ties | 13 |
-| Utilization | 45% | 45.8% by the plan's formula, 42.7% as placed, 47.2% routed | 13 |
+| Cells | about 32,000 (planned, corrected to about 38,800) | 42,343 after synthesis, mapped by unit; 55,267 routed with buffers and ties, 42,557 without | 14 |
+| Utilization | 45% | 45.8% by the plan's formula (run 11), 46.6% routed | 14 |
 | Outline | 2:1, long edges north and south | 2,952 x 1,476 um die | 3 |
-| Static IR drop | at most 3% per rail | 0.11%, at 66.5 mW | 13 |
-| DRC, LVS | clean | clean, with the kit's extra DRC rules too | 13 |
-| Scan | 8 balanced chains | 8 chains, 556 x 4 and 555 x 4 | 13 |
-| Coverage | 90% of lines and branches | 98.5% lines, 97.2% branches | 13 |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30 (2 equivalent), 20 of 20 in control; 1 survivor, proved equivalent by the project | 13 |
+| Static IR drop | at most 3% per rail | 0.11%, at 66.3 mW | 14 |
+| DRC, LVS | clean | clean (the kit's extra DRC rules: run 13, clean) | 14 |
+| Scan | 8 balanced chains | 8 chains of 557 | 14 |
+| Coverage | 90% of lines and branches | 98.5% lines, 97.3% branches | 14 |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30 (2 equivalent), 20 of 20 in control; 1 survivor, proved equivalent by the project | 14 |
 
 ## ECO revisions
 
-`make signoff` applies ECO 1 to run 13's routed base and ECO 2 to ECO 1, each
-as a scripted stage on the routed database (`eco/eco.tcl`, `eco/patch.py`,
+`make signoff` applies ECO 1 to the routed base and ECO 2 to ECO 1, each as
+a scripted stage on the routed database (`eco/eco.tcl`, `eco/patch.py`,
 described in `doc/eco.rst`), then builds each revision's views and runs its
 own sign-off configuration (`signoff/elblag_trig_eco1.toml`,
 `signoff/elblag_trig_eco2.toml`) with `--record` and the project's scripts.
-Run 13 made both on the ECO scripts of commit ec14065. Its `make signoff`
-stopped ECO 2's sign-off at once on a make file fault (a variable its
-configuration lacks, fixed in 13198ec), so that sign-off was run by hand on
-the same clone and database. The ECO scripts changed after ec14065 (the new
-register's clock leaf, hold repair of the new nets, its scan link), and
-those changes have not yet run end to end. The scan shift, clock tree and
-targets scripts pass on both ECO databases, and the views check passes on
-the base's and ECO 2's views, with the same LEF and pin order. Neither ECO
-revision is signed off, and release 1.0 is not tagged.
+
+Neither ECO revision has been built on run 14's signed-off base to the end,
+so neither is signed off, and release 1.0 is not tagged. On that base the
+ECO 1 stage stopped twice in the repair of its new cells (ODB-0372, a
+dont_touch start net rewired by the resizer), and a third try counted every
+start cell as beside a new one through the supply nets. The three fixes are
+in `eco/eco.tcl`. The fourth try applied the patch (96 cells) and its repair
+(10 cells) and was still in detailed routing when this state was recorded.
+The ECO 1 stage slack on run 14's base is 2.701 ns before the change.
+
+The table gives run 13's figures, made on run 13's base with the ECO scripts
+of commit ec14065, which had no repair step. There, the scan shift, clock
+tree and targets scripts passed on both ECO databases, and the views check
+passed on the base's and ECO 2's views, with the same LEF and pin order.
 
 | Target | Specification | ECO 1 | ECO 2 | Run |
 |---|---|---|---|---|
@@ -119,21 +121,24 @@ revision is signed off, and release 1.0 is not tagged.
 
 ## Open items
 
-- Setup on the SRAM write gates' enables (-0.612 ns in run 13) and the
-  capacitance of nine SRAM read data outputs, both in `signoff/pending`. A
-  register of the bank select in each wrapper ahead of its gate would take
-  the enable's 2.2 mm off the gating check, at the cost of an RTL change and
-  a cycle of write latency; a buffer at each read data output, or repair on
-  max RC, would cure the capacitance.
-- ECO 2's new flag misses setup by 0.506 ns in run 13; the later ECO script
-  changes have not been run end to end.
-- `ring_clk` is matched to `clk` at the slow corner only; the two means can
-  differ by about 0.35 ns at the fast corner.
+- Both ECO revisions on run 14's base, their sign-off and release 1.0 (above).
+- `make strict-antenna` finds 8 markers on run 14's GDS, the two gate areas
+  of bank 8's `write_data_q[10]` register on its write data net, counted
+  unprotected on Metal4 to TopMetal2 by the stricter rule. Sign-off's
+  antenna check and the kit's deck pass them, and they are not repaired.
+- The kit's extra DRC rules passed on run 13's GDS (`make extra-drc`); their
+  run on run 14's GDS had not finished when this state was recorded.
+- `ring_clk` is matched to `clk` on placement estimates at the slow corner.
+  Routed, its mean is 0.287 ns later than `clk`'s at slow and 0.024 ns
+  earlier at fast (run 14); scan shift passes hold in sign-off.
 - The first pass-through stage is gated on `pt_in_valid`, which puts an
   input pin on a clock gate's enable.
-- The stricter antenna deck of the kit's closing notes (`make strict-antenna`)
-  has not been run on a routed GDS. The kit's extra DRC rules passed on run
-  13's GDS (`make extra-drc`).
+- Bank 6's `B_CLK` reads over 0.40 ns of slew at the slow corner on maximum
+  RC. Clock pin slew is judged at the typical corner, where it passes.
+- The detail stage names the SRAM read data buffers and their nets from one
+  base name, so 375 nets share their buffer's name until the finish stage
+  renames them. Databases before finish give a netlist that only the scan
+  shift script, which renames them too, can read.
 
 ## Using the repository
 
@@ -145,7 +150,7 @@ uses and stops if one of the others is missing.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: sign-off's lock, design, bench, mutant and coverage checks, the trigger path unit test, the bank proofs, the flow through detailed placement with its checks, sign-off's early run on the placed database, the floorplan and scan target checks and their bad inputs, the strict antenna check on its test reports, and the lock, design and bench checks of both ECO configurations |
+| `make ci` | The test command: sign-off's lock, design, bench, mutant and coverage checks, the trigger path unit test, the bank proofs and the ECO 2 overrun proof, the flow through detailed placement with its checks, sign-off's early run on the placed database, the floorplan and scan target checks and their bad inputs, the strict antenna check on its test reports, and the lock, design and bench checks of both ECO configurations |
 | `make detail` | Synthesis, floorplan, scan, grid, global and detailed placement |
 | `make finish` | The flow on to the routed, filled database and the GDS |
 | `make views` | Hand-off views in `build/views/elblag_trig/` |
