@@ -186,5 +186,8 @@ What was not run or not met
   and then counted every start cell as beside a new one through the supply
   nets. With the three fixes to ``eco/eco.tcl``, the fourth try applied the
   patch (96 cells) and its repair (10 cells, 140 start cells beside new
-  ones); it had not finished detailed routing when this record was written.
-  ECO 2 was not started.
+  ones), and routed the 161 changed nets with no routing marker or antenna
+  violation. Its finish stage read setup +0.343 ns and hold +0.038 ns on the
+  nominal extraction, and the ECO 1 stage slack went from 2.701 ns to
+  0.573 ns. Its views and sign-off had not run when this record was
+  written, and ECO 2 was not started.

@@ -102,9 +102,12 @@ so neither is signed off, and release 1.0 is not tagged. On that base the
 ECO 1 stage stopped twice in the repair of its new cells (ODB-0372, a
 dont_touch start net rewired by the resizer), and a third try counted every
 start cell as beside a new one through the supply nets. The three fixes are
-in `eco/eco.tcl`. The fourth try applied the patch (96 cells) and its repair
-(10 cells) and was still in detailed routing when this state was recorded.
-The ECO 1 stage slack on run 14's base is 2.701 ns before the change.
+in `eco/eco.tcl`. The fourth try added 106 cells (96 from the patch, 10 from
+its repair), routed them with no routing marker or antenna violation, and
+went through the finish stage: the ECO 1 stage slack is 2.701 ns before the
+change and 0.573 ns after it, and the finish stage's nominal extraction
+gives setup +0.343 ns and hold +0.038 ns. Its views and sign-off had not
+run when this state was recorded, and ECO 2 was not started.
 
 The table gives run 13's figures, made on run 13's base with the ECO scripts
 of commit ec14065, which had no repair step. There, the scan shift, clock
