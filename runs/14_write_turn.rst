@@ -166,6 +166,45 @@ The tree has 1,357 buffers and 33 clock gates on ``clk`` and 202 buffers on
 .. image:: img/routed_14.png
    :width: 720
 
+Unit map of the final database of 14c (``make unit-map UNIT_MAP_STAGE=final``),
+each cell coloured by the unit it belongs to; grey cells are buffers, ties
+and the clock tree:
+
+.. image:: img/units_routed_14.png
+   :width: 720
+
+Worst paths
+-----------
+
+The worst setup path of sign-off's func mode at the slow corner is an input
+port path, ``m_cap_tready`` into the capture controller's output data
+register, +0.330 ns. Its excerpt from the sign-off timing report, with the
+clock tree buffers left out (ns):
+
+::
+
+   Startpoint: m_cap_tready (input port clocked by clk)
+   Endpoint: u_capture_ctrl.m_cap_tdata[22]$_DFFE_PN0P_
+   ^ u_trigger_path.u_correlator.window_sum[9]$_DFF_PN0_/CLK   3.1730  (reference pin)
+                                 3.6000    6.7730 v input external delay
+   hold9639/X (sg13g2_dlygate4sd3_1)          0.6190    7.4045
+   input4463/X (sg13g2_buf_2)                 0.1282    7.5327
+   u_capture_ctrl.m_cap_tready_..._A_N/Y (sg13g2_nand2b_1)   0.2524    7.7851
+   u_capture_ctrl.next_available_..._A/Y (sg13g2_nand2_1)    0.1908    7.9759
+   fanout5483/X, fanout5482/X, fanout5481/X  0.7832    8.7591
+   m_cap_tdata[22] D logic (a21oi, a22oi)     0.2851    9.0442   data arrival
+   m_cap_tdata[22]/CLK 9.9366, uncertainty -0.2100, setup -0.3526   9.3741   data required
+                                                        0.3299   slack (MET)
+
+The input delay counts from the clock pin of a register at the mean clock
+arrival of ``clk``, as the functional constraints count every port budget. The
+delay cell at the port (0.619 ns) is the hold repair of the same input at the
+fast corner, where its hold budget is 0 ns. The worst hold path at the fast
+corner is ``read_enable_q[3]`` into bank 3's read enable, +0.063 ns. Other
+path groups at the slow corner: recovery of the capture controller's reset
++1.678 ns, the configuration crossing's path delay +3.951 ns, and
+``ring_clk`` +23.163 ns.
+
 What was not run or not met
 ---------------------------
 
@@ -175,7 +214,6 @@ What was not run or not met
 - Bank 6's ``B_CLK`` reads over 0.40 ns of slew at the slow corner on
   maximum RC. Clock pin slew is judged at the typical corner (150 ps), where
   it passes.
-- The unit map of run 14 was not drawn; the unit maps of run 13 stand.
 - ``make strict-antenna`` on the GDS of 14c: 8 markers, Ant.b on Metal4 to
   TopMetal2 for the two gate areas of bank 8's ``write_data_q[10]``, at
   (2120.9, 898.4) and (2121.1, 896.8) um. Sign-off's antenna check passed.
