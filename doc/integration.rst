@@ -163,11 +163,10 @@ SDC. The block's SDC files serve to time the block alone. They source
 nothing and name no file, and their port delays refer to one register's
 clock pin, which stands for the mean clock arrival of its clock. That
 register is chosen from the routed clock arrivals at the typical corner. In
-views rebuilt from run 12's database, the ``clk`` register arrives 27 ps
-after the mean at the slow corner (15 ps at fast) and the ``ring_clk``
-register 5 ps after it (4 ps). Run 12's own files chose theirs without
-parasitics, 0.44 ns after the mean at slow (0.32 ns at fast), which shifts
-every ``clk`` port budget in them by that much against the block's sign-off.
+run 14's views, the ``clk`` register arrives 55 ps after the mean at the
+slow corner and 14 ps before it at fast, and the ``ring_clk`` register at
+the mean at slow and 3 ps after it at fast, without derates on the views'
+parasitics.
 
 The Liberty models are meant for planning. Each holds a setup and hold arc
 on every input and one clock-to-output arc on every output, from the clock
@@ -192,27 +191,23 @@ time with the models:
 
 ``make check-views`` compares every arc with the block's own timing of the
 same path on its netlist and SPEF, with the functional SDC and its derates,
-and allows 20 ps. The figures below come from views rebuilt with
-``make views`` from run 12's routed database. Run 12's own models were
-written without the derates and fail that comparison by up to 394 ps.
+and allows 20 ps. On run 14's views it compared 1,100 arcs at each corner:
 
 ======================================  ===============================  ==============
-Figure (views of run 12)                Slow                             Fast
+Figure (views of run 14)                Slow                             Fast
 ======================================  ===============================  ==============
-Setup and hold arcs against the block   Equal                            Equal
-Clock-to-output arcs against the block  Within 3.1 ps                    Within 2.8 ps
-OCV in the setup and hold arcs          Up to 394 ps (``m_cap_tready``   Up to 200 ps
-                                        setup)
-OCV in the clock-to-output arcs         Up to 309 ps                     Up to 166 ps
+Arcs against the block, with derates    Within 1 ps                      Within 1 ps
+The same arcs without the derates       Up to 242 ps apart               Up to 111 ps
 ======================================  ===============================  ==============
 
-The clock-to-output arc is the latest output change. The block's earliest
-output change, with the early derates, comes up to 682 ps before the
-model's arc at slow, which a single arc cannot show, so hold at your
+The second row is the block's OCV that the arcs hold. The clock-to-output
+arc is the latest output change. The block's earliest output change, with
+the early derates, comes up to 540 ps before the model's arc at slow
+(``pt_out_data[17]``), which a single arc cannot show, so hold at your
 receivers must come from flat timing. An output pin of the model carries
-the capacitance of the block's own output net (up to 0.25 pF on
-``trig_index`` and 0.48 pF on ``scan_out[6]``), and your timer adds it to
-your load, as the model intends. The models leave out the clock port's
+the capacitance of the block's own net from its output buffer to the pin
+(at most 4.6 fF, on ``trig_index[17]``), and your timer adds it to your
+load, as the model intends. The models leave out the clock port's
 driving cell, so their arcs start at the pin.
 
 Power
@@ -289,20 +284,20 @@ Figures that rest on the kit's SRAM views
 The twelve SRAMs are the kit's RM_IHPSG13_2P_256x32_c2_bm_bist, and the
 figures below are only as good as its views. Take them as estimates.
 
-The figures marked "views" were timed on run 12's hand-off netlist and
-nominal SPEF with its functional SDC, and not by sign-off.
+The figure marked "views" was timed on run 14's routed database with its
+nominal SPEF from the views and the functional SDC, and not by sign-off.
 
 =========================================  ==================================  ================================
-Figure                                     Rests on                            Run 12
+Figure                                     Rests on                            Run 14
 =========================================  ==================================  ================================
-Hold at the SRAM inputs, and the delay     SRAM Liberty hold, slow and fast    +0.125 ns slow, +0.088 ns fast
-cells in front of them                                                         (views)
-Capture buffer read, multicycle of 2       SRAM Liberty clock-to-output        +3.245 ns setup slack at slow
+Hold at the SRAM inputs, and the delay     SRAM Liberty hold, slow and fast    +0.215 ns slow, +0.063 ns fast
+cells in front of them                                                         (sign-off)
+Capture buffer read, multicycle of 2       SRAM Liberty clock-to-output        +4.21 ns setup slack at slow
                                            (5.25 ns at slow)                   (views)
-SRAM clock pin arrival                     SRAM Liberty pin capacitance        2.99 to 3.35 ns at slow (run 14)
+SRAM clock pin arrival                     SRAM Liberty pin capacitance        2.99 to 3.35 ns at slow
 Every fast figure through the SRAMs        SRAM Liberty at -55 C, with the
                                            cells at -40 C
-Static IR drop and power                   SRAM Liberty power, no drop inside  0.11% at 66.3 mW (run 14)
+Static IR drop and power                   SRAM Liberty power, no drop inside  0.11% at 66.3 mW
                                            the macros
 DRC and LVS                                Kit GDS for DRC, the SRAMs as       Clean
                                            black boxes in LVS
