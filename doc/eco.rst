@@ -305,7 +305,9 @@ cell, SRAMs included. Its goal ``eco_cells_changed``, the cells added plus
 the start cells moved, is at most 150.
 
 The exceptions name what the patch changes on purpose, each with a comment.
-ECO 1 needs none. ECO 2 lists ``overrun_flag``, a new sink of the clk tree,
+ECO 1 lists ``hold11038``, the base's hold delay cell in front of the data
+input of ``proportional_term[5]`` in run 14, which the patch leaves without a
+load and removes (on run 13's base it removed none). ECO 2 lists ``overrun_flag``, a new sink of the clk tree,
 and the tie cell of ``u_config_cdc.status_transfer[66]``, which the patch
 removes. The patch log (``build/ecoN/flow/eco/eco.log``) lists every cell
 that a patch removes, so check the exceptions against it when the start

@@ -47,13 +47,15 @@ run:
    make check-views VIEWS=build/views/elblag_trig_eco2 VIEWS_OTHER=build/views/elblag_trig
 
 ``make signoff`` builds the views of all three revisions: the base in run
-14, and ECO 1 and ECO 2 on run 14's routed base.
+14, and ECO 1 and ECO 2 on run 14's routed base in run 15, where the views
+check passed both ways between the base and ECO 2.
 
 Deliverables
 ------------
 
-``make views`` writes the base views to ``build/views/elblag_trig/``, and the
-ECO flow will write the ECO revision's to ``build/views/elblag_trig_eco2/``.
+``make views`` writes the base views to ``build/views/elblag_trig/``, and
+``make eco2-views`` writes the ECO revision's to
+``build/views/elblag_trig_eco2/``.
 Each folder holds these files (CORNER is ``slow``, ``typ`` or ``fast``, MODE
 is ``func`` or ``shift``):
 
@@ -152,7 +154,8 @@ Ports                           Outside   Inside    Drive or load
 ``clk`` reaches the block's registers 2.74 to 3.28 ns after the edge at the
 sg13g2_buf_8 in front of its pin at the slow corner (mean 2.98 ns), and 1.31
 to 1.60 ns at the fast corner, without derates (run 14); ``ring_clk`` reaches
-its registers 3.09 to 3.34 ns and 1.31 to 1.46 ns after its edge. Your clock tree
+its registers 3.09 to 3.34 ns and 1.31 to 1.46 ns after its edge. The ECO
+revision's arrivals are within 2 ps of these (run 15). Your clock tree
 must allow for this insertion delay when it balances the block against its
 neighbours.
 
@@ -226,7 +229,7 @@ a hierarchy the drops of the levels add, so the limit is shared out. The
 block's share is the drop from its TopMetal1 pins to its cell rails and SRAM
 pins, with every TopMetal1 pin fed as a source at the power of the block's
 workload run. Its sign-off holds that share to 3%, and run 14 measured
-0.11% (1.3 mV) at 66.3 mW. The drop in your TopMetal2 grid, bumps and
+0.11% (1.3 mV) at 66.3 mW, as run 15 did for the ECO revision. The drop in your TopMetal2 grid, bumps and
 package up to the block's pins adds to it. If the chip holds 3% from bump to
 cell, that leaves 2.89% for your share. If your grid reaches only some of the straps, the block's own drop
 rises above what was signed off.
@@ -265,8 +268,9 @@ Scan
 ----
 
 The block has 8 scan chains on ``scan_in[7:0]`` and ``scan_out[7:0]``, with
-``scan_en`` and ``scan_mode``. Each chain holds 557 flip-flops, 4,456 in
-all (run 14). Each ``scan_out`` pin is driven through a
+``scan_en`` and ``scan_mode``. In the base each chain holds 557 flip-flops,
+4,456 in all (run 14). In the ECO revision chain 1 holds 558, with
+``overrun_flag`` in it (run 15). Each ``scan_out`` pin is driven through a
 sg13g2_buf_2. Hold ``scan_en`` and ``scan_mode`` at 0 in functional mode.
 
 To shift, set both to 1 and drive ``clk`` and ``ring_clk`` from the same

@@ -15,34 +15,34 @@ elblag_trig,synth_cells,42343
 elblag_trig,timed_endpoints,25684
 elblag_trig,wire_length_um,3.49306e+06
 elblag_trig_eco1,bench_samples_per_kcycle,1000
-elblag_trig_eco1,cell_area_um2,847691
+elblag_trig_eco1,cell_area_um2,822353
 elblag_trig_eco1,core_area_um2,4.23737e+06
 elblag_trig_eco1,die_area_um2,4.35715e+06
-elblag_trig_eco1,eco_cells_changed,96
-elblag_trig_eco1,excepted_endpoints,6880
+elblag_trig_eco1,eco_cells_changed,106
+elblag_trig_eco1,excepted_endpoints,6892
 elblag_trig_eco1,exceptions,16
-elblag_trig_eco1,hold_slack_ns,0.098579
+elblag_trig_eco1,hold_slack_ns,0.062975
 elblag_trig_eco1,max_delays_ns,97.142
 elblag_trig_eco1,multicycles,3
 elblag_trig_eco1,period_ns,7.142
-elblag_trig_eco1,power_mw,66.5075
-elblag_trig_eco1,setup_slack_ns,-0.612124
-elblag_trig_eco1,synth_cells,42500
-elblag_trig_eco1,timed_endpoints,25618
-elblag_trig_eco1,wire_length_um,3.46883e+06
+elblag_trig_eco1,power_mw,66.3285
+elblag_trig_eco1,setup_slack_ns,0.329552
+elblag_trig_eco1,synth_cells,42413
+elblag_trig_eco1,timed_endpoints,25684
+elblag_trig_eco1,wire_length_um,3.49596e+06
 elblag_trig_eco2,bench_samples_per_kcycle,1000
-elblag_trig_eco2,cell_area_um2,847782
+elblag_trig_eco2,cell_area_um2,822533
 elblag_trig_eco2,core_area_um2,4.23737e+06
 elblag_trig_eco2,die_area_um2,4.35715e+06
-elblag_trig_eco2,eco_cells_changed,4
-elblag_trig_eco2,excepted_endpoints,6882
+elblag_trig_eco2,eco_cells_changed,6
+elblag_trig_eco2,excepted_endpoints,6894
 elblag_trig_eco2,exceptions,16
-elblag_trig_eco2,hold_slack_ns,0.098576
+elblag_trig_eco2,hold_slack_ns,0.062706
 elblag_trig_eco2,max_delays_ns,97.142
 elblag_trig_eco2,multicycles,3
 elblag_trig_eco2,period_ns,7.142
-elblag_trig_eco2,power_mw,66.5211
-elblag_trig_eco2,setup_slack_ns,-0.62131
-elblag_trig_eco2,synth_cells,42503
-elblag_trig_eco2,timed_endpoints,25626
-elblag_trig_eco2,wire_length_um,3.47282e+06
+elblag_trig_eco2,power_mw,66.3455
+elblag_trig_eco2,setup_slack_ns,0.328771
+elblag_trig_eco2,synth_cells,42416
+elblag_trig_eco2,timed_endpoints,25692
+elblag_trig_eco2,wire_length_um,3.50024e+06

@@ -15,11 +15,17 @@ gds = "build/eco1/flow/final/elblag_trig.gds"
 
 # ECO 1 only adds the rounding logic beside the carrier loop's term
 # registers and reconnects their data inputs. The patch reuses the base's
-# shifter outputs, so no start cell is removed and none moves.
+# shifter outputs, so no start cell moves. The one start cell that it
+# removes is a hold delay cell on the old data input of a term register,
+# which the new logic leaves without a load.
 [frozen]
 start = "$base/final/elblag_trig.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-reason = "ECO 1 on the routed base keeps its ports, pins and outline, its clock tree and every placed cell, SRAMs included"
+except = [
+  # Removed: the hold delay cell on the old data input of proportional_term[5]
+  "hold11038",
+]
+reason = "ECO 1 on the routed base keeps its ports, pins and outline, its clock tree and every placed cell, SRAMs included; hold11038, the base's hold delay cell in front of the data input of u_trigger_path.u_carrier.proportional_term[5], is left without a load when the patch reconnects that input, and is removed as dead"
 
 # An ECO adds or moves at most 150 cells
 [[goal]]

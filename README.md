@@ -20,15 +20,19 @@ once and placed twice on the ASIC. Two ECO revisions, `elblag_trig_eco1` and
 
 ## Status
 
-The base, `elblag_trig`, is signed off: run 14 (`runs/14_write_turn.rst`),
-whose every stage has the inputs of commit 4632563, gave SIGNOFF PASS with
-29 items passed and `signoff/pending` empty, among them setup and hold in
-both modes at every corner, slew, capacitance and fanout, port skew, clock
-pin slew, DRC, LVS, routing, antennas, IR drop, crossings, equivalence,
-gate-level simulation, coverage, mutants and the RTL comparison. The
-project's scan shift, four-state, clock tree and targets scripts pass on
-it. The ECO revisions are built from run 14's routed base by `make
-signoff`; their state is given below.
+All three revisions are signed off. The base, `elblag_trig`, gave SIGNOFF
+PASS in run 14 (`runs/14_write_turn.rst`), whose every stage has the inputs
+of commit 4632563, with 29 items passed and `signoff/pending` empty: setup
+and hold in both modes at every corner, slew, capacitance and fanout, port
+skew, clock pin slew, DRC, LVS, routing, antennas, IR drop, crossings,
+equivalence, gate-level simulation, coverage, mutants and the RTL
+comparison. ECO 1, `elblag_trig_eco1`, and ECO 2, `elblag_trig_eco2`, were
+applied to run 14's routed base and gave SIGNOFF PASS with 30 items passed
+each, `frozen` and `goals` among them, in run 15
+(`runs/15_eco_revisions.rst`). The project's scan shift, clock tree and
+targets scripts pass on all three databases, the four-state script on the
+base, and the views check on the base's and ECO 2's views, whose LEF and
+pin order are identical. What is open is listed under Open items.
 
 The sign-off command `signoff` is the project's sign-off: only its verdict
 SIGNOFF PASS signs the block off. The project's own scripts in `scripts/`
@@ -64,30 +68,31 @@ give 45.8% by the plan's formula (run 11).
 
 Figures come from the runs named in the last column, recorded in
 `runs/README.rst`. Run 14's closing database has the stage inputs of commit
-4632563. The bench, coverage and mutant figures are those of run 14's
-sign-off.
+4632563, and run 15 built the ECO revisions on it with the ECO scripts of
+commit 50d4f26. The bench, coverage and mutant figures are those of each
+revision's sign-off.
 
-| Target | Specification | Base, measured | Run |
-|---|---|---|---|
-| Main clock, slow corner, setup | 7.142 ns (140 MHz), WNS >= 0 | +0.330 ns (routed, max RC, OCV) | 14 |
-| Placed timing before the tree | WNS no worse than -0.36 ns | +0.026 ns | 14 |
-| Hold, every mode and corner | >= 0 | +0.063 ns (fast, shift) | 14 |
-| Port skew | 0.5 ns in func, 1.2 ns in shift | 0.143 ns | 14 |
-| Clock pin slew, typical | 150 ps | 67 ps | 14 |
-| clk skew and mean insertion delay, registers | no limit; a few hundred ps as the aim | 0.549 ns, 2.975 ns at slow; 0.290 ns, 1.422 ns at fast | 14 |
-| ring_clk skew and mean insertion delay | no limit | 0.242 ns, 3.262 ns at slow; 0.148 ns, 1.398 ns at fast | 14 |
-| ECO 1 stage slack in the base | >= 2.5 ns | 2.701 ns routed (the integral term; flow's extraction, slow, OCV) | 14 |
-| Throughput | 1000 samples per kcycle | 1000 | 14, bench |
-| Carrier loop, new phase | within 9 cycles | 7 cycles | trigger path specification |
-| Timing loop, new interval | within 12 cycles | 8 cycles | trigger path specification |
-| Cells | about 32,000 (planned, corrected to about 38,800) | 42,343 after synthesis, mapped by unit; 55,267 routed with buffers and ties, 42,557 without | 14 |
-| Utilization | 45% | 45.8% by the plan's formula (run 11), 46.6% routed | 14 |
-| Outline | 2:1, long edges north and south | 2,952 x 1,476 um die | 3 |
-| Static IR drop | at most 3% per rail | 0.11%, at 66.3 mW | 14 |
-| DRC, LVS | clean | clean (the kit's extra DRC rules: run 13, clean) | 14 |
-| Scan | 8 balanced chains | 8 chains of 557 | 14 |
-| Coverage | 90% of lines and branches | 98.5% lines, 97.3% branches | 14 |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30 (2 equivalent), 20 of 20 in control; 1 survivor, proved equivalent by the project | 14 |
+| Target | Specification | Base, measured | ECO revision (ECO 2), measured | Run |
+|---|---|---|---|---|
+| Main clock, slow corner, setup | 7.142 ns (140 MHz), WNS >= 0 | +0.330 ns (routed, max RC, OCV) | +0.329 ns | 14, 15 |
+| Placed timing before the tree | WNS no worse than -0.36 ns | +0.026 ns | as the base | 14 |
+| Hold, every mode and corner | >= 0 | +0.063 ns (fast, shift) | +0.063 ns | 14, 15 |
+| Port skew | 0.5 ns in func, 1.2 ns in shift | 0.143 ns | 0.142 ns | 14, 15 |
+| Clock pin slew, typical | 150 ps | 67 ps | 67 ps | 14, 15 |
+| clk skew and mean insertion delay, registers | no limit; a few hundred ps as the aim | 0.549 ns, 2.975 ns at slow; 0.290 ns, 1.422 ns at fast | 0.549 ns, 2.977 ns at slow; 0.290 ns, 1.422 ns at fast | 14, 15 |
+| ring_clk skew and mean insertion delay | no limit | 0.242 ns, 3.262 ns at slow; 0.148 ns, 1.398 ns at fast | the same | 14, 15 |
+| ECO 1 stage slack | >= 2.5 ns in the base | 2.701 ns routed (the proportional term; flow's extraction, slow, OCV) | 0.574 ns after the rounding | 14, 15 |
+| Throughput | 1000 samples per kcycle | 1000 | 1000 | 14, 15, bench |
+| Carrier loop, new phase | within 9 cycles | 7 cycles | 7 cycles | trigger path specification |
+| Timing loop, new interval | within 12 cycles | 8 cycles | 8 cycles | trigger path specification |
+| Cells | about 32,000 (planned, corrected to about 38,800) | 42,343 after synthesis, mapped by unit; 55,267 routed with buffers and ties, 42,557 without | 42,416 after synthesis; 55,377 routed, 42,657 without buffers and ties | 14, 15 |
+| Utilization | 45% | 45.8% by the plan's formula (run 11), 46.6% routed | 46.7% routed | 14, 15 |
+| Outline | 2:1, long edges north and south | 2,952 x 1,476 um die | the same | 3 |
+| Static IR drop | at most 3% per rail | 0.11%, at 66.3 mW | 0.11%, at 66.3 mW | 14, 15 |
+| DRC, LVS | clean | clean, also with the kit's extra DRC rules (run 15, on run 14's GDS) | clean; extra rules not run | 14, 15 |
+| Scan | 8 balanced chains | 8 chains of 557 | 7 chains of 557 and one of 558 | 14, 15 |
+| Coverage | 90% of lines and branches | 98.5% lines, 97.3% branches | 98.5% lines, 97.3% branches | 14, 15 |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30 (2 equivalent), 20 of 20 in control; 1 survivor, proved equivalent by the project | 28 of 30 (2 equivalent), 20 of 20 in control; 2 survivors (see Open items) | 14, 15 |
 
 ## ECO revisions
 
@@ -96,41 +101,41 @@ a scripted stage on the routed database (`eco/eco.tcl`, `eco/patch.py`,
 described in `doc/eco.rst`), then builds each revision's views and runs its
 own sign-off configuration (`signoff/elblag_trig_eco1.toml`,
 `signoff/elblag_trig_eco2.toml`) with `--record` and the project's scripts.
-
-Neither ECO revision has been built on run 14's signed-off base to the end,
-so neither is signed off, and release 1.0 is not tagged. On that base the
-ECO 1 stage stopped twice in the repair of its new cells (ODB-0372, a
-dont_touch start net rewired by the resizer), and a third try counted every
-start cell as beside a new one through the supply nets. The three fixes are
-in `eco/eco.tcl`. The fourth try added 106 cells (96 from the patch, 10 from
-its repair), routed them with no routing marker or antenna violation, and
-went through the finish stage: the ECO 1 stage slack is 2.701 ns before the
-change and 0.573 ns after it, and the finish stage's nominal extraction
-gives setup +0.343 ns and hold +0.038 ns. Its views and sign-off had not
-run when this state was recorded, and ECO 2 was not started.
-
-The table gives run 13's figures, made on run 13's base with the ECO scripts
-of commit ec14065, which had no repair step. There, the scan shift, clock
-tree and targets scripts passed on both ECO databases, and the views check
-passed on the base's and ECO 2's views, with the same LEF and pin order.
+ECO 1 rounds the carrier loop filter's two terms to nearest, and ECO 2 adds
+the sticky `STATUS.OVERRUN` flag. The figures below are run 15's, on run
+14's base.
 
 | Target | Specification | ECO 1 | ECO 2 | Run |
 |---|---|---|---|---|
-| Cells added and moved | at most 150 | 96 added, 0 moved | 4 added, 1 removed, 0 moved | 13 |
-| ECO 1 stage slack, slow, OCV | >= 0 after the ECO | 1.159 ns (3.980 ns in the base) | 1.159 ns | 13 |
-| Setup, slow | WNS >= 0 | -0.612 ns, the base's miss | -0.621 ns, 25 endpoints: the base's miss and the new overrun_flag at -0.506 ns | 13 |
-| Hold, every mode and corner | >= 0 | +0.099 ns | +0.099 ns | 13 |
-| Sign-off verdict | SIGNOFF PASS | FAIL: slack and electrical, the base's two misses; rtl, equiv, frozen and goals pass | FAIL: slack and electrical; rtl, equiv, frozen, goals, bench and gatesim pass | 13 |
+| Cells added and moved | at most 150 | 106 added (96 by the patch, 10 by its repair), 1 removed, 0 moved | 6 added (4 and 2), 1 removed, 0 moved | 15 |
+| ECO 1 stage slack, slow, OCV | >= 0 after the ECO | 0.573 ns (2.701 ns in the base) | 0.574 ns | 15 |
+| Setup, every mode and corner | WNS >= 0 | +0.330 ns | +0.329 ns; `overrun_flag` +2.03 ns (views' SPEF) | 15 |
+| Hold, every mode and corner | >= 0 | +0.063 ns | +0.063 ns | 15 |
+| Nets routed again | no limit | 161 | 15 | 15 |
+| Scan chains | balanced within one flip-flop | 8 of 557 | 557 and one of 558 (`overrun_flag` in chain 1) | 15 |
+| Sign-off verdict | SIGNOFF PASS | PASS, 30 items | PASS, 30 items | 15 |
+
+Each revision's `[frozen]` table keeps the ports, pins, pin order, outline,
+clock tree and the place of every start cell, and names its exceptions:
+the hold delay cell that ECO 1's patch leaves without a load, and ECO 2's
+new clock sink and the tie cell it replaces. The frozen check caught the
+first of these in run 15's first ECO 1 sign-off, and the exception was
+added with its reason.
 
 ## Open items
 
-- Both ECO revisions on run 14's base, their sign-off and release 1.0 (above).
+- Both ECO revisions' mutant runs leave a survivor in the new rounding:
+  `product_i[12]` stuck at 1 in `integral_round`, which shows only at an
+  integral gain shift of 13, a shift that no case of the bench uses.
+  `make eco1-rounding-test` runs every product at every shift against the
+  rounding rule, but it is not part of the sign-off bench.
 - `make strict-antenna` finds 8 markers on run 14's GDS, the two gate areas
   of bank 8's `write_data_q[10]` register on its write data net, counted
   unprotected on Metal4 to TopMetal2 by the stricter rule. Sign-off's
   antenna check and the kit's deck pass them, and they are not repaired.
-- The kit's extra DRC rules passed on run 13's GDS (`make extra-drc`); their
-  run on run 14's GDS had not finished when this state was recorded.
+  It was not run on the ECO revisions' GDS.
+- The kit's extra DRC rules were run on run 14's GDS (clean) and not on the
+  ECO revisions'.
 - `ring_clk` is matched to `clk` on placement estimates at the slow corner.
   Routed, its mean is 0.287 ns later than `clk`'s at slow and 0.024 ns
   earlier at fast (run 14); scan shift passes hold in sign-off.
