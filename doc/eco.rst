@@ -69,6 +69,11 @@ trigger path specification, whose section Rounding in the loop filter gives
 the rule above. The test cases in ``tests/cases`` keep their event lists,
 because the rounding moves no event in them.
 
+The patch also adds case ``rounding`` to the revision's ``test=levels``. It
+sets a carrier Ki of 0xDF, whose shift of 13 no other case uses, so that a
+wrong rounding bit at that shift (bit 12 of ``product_i``) changes the
+squared magnitude of its events.
+
 ECO 2: overrun flag
 -------------------
 
