@@ -157,10 +157,11 @@ When a base file that a patch touches changes, update the patch before you
 build the revision.
 
 The unit test compares the patched RTL with the patched model advance by
-advance, as it does for the base. On the ECO 1 copy it passes 14 of 14 cases
-at 11 taps and 90 of 90 at 11, 13 and 15 taps with 24 random cases each. The
-base RTL fails all 14 cases against the patched model, and the patched RTL
-fails all 14 against the base model. The rounding test passes all 262,144
+advance, as it does for the base. On the ECO 1 copy it passes 16 of 16 cases
+at 11 taps (commit 60fc953) and 90 of 90 at 11, 13 and 15 taps with 24 random
+cases each. With the 14 cases that it had before the last two were added, the
+base RTL failed all 14 against the patched model, and the patched RTL failed
+all 14 against the base model; this was not repeated with 16. The rounding test passes all 262,144
 combinations of product and shift and fails 188,416 of them on the base RTL.
 
 Sizing
