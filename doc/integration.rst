@@ -18,6 +18,8 @@ and the ECO revision, ``elblag_trig_eco2``, goes to the next stepping. The
 ECO revision is reached through ``elblag_trig_eco1``, which carries the first
 change alone and has its own sign-off configuration, but is not delivered.
 The changes are described in the Elblag-TRIG ECO revisions document.
+Release 1.0 (tag ``v1.0``) holds both delivered revisions, each signed off
+in run 16.
 
 ================  =====================  ===================================================
 Revision          Configuration          Change against the base

@@ -29,10 +29,11 @@ equivalence, gate-level simulation, coverage, mutants and the RTL
 comparison. ECO 1, `elblag_trig_eco1`, and ECO 2, `elblag_trig_eco2`, were
 applied to run 14's routed base and gave SIGNOFF PASS with 30 items passed
 each, `frozen` and `goals` among them, in run 15
-(`runs/15_eco_revisions.rst`). The project's scan shift, clock tree and
-targets scripts pass on all three databases, the four-state script on the
-base, and the views check on the base's and ECO 2's views, whose LEF and
-pin order are identical. What is open is listed under Open items.
+(`runs/15_eco_revisions.rst`). Run 16, the release run, gave SIGNOFF PASS
+on all three configurations again from one `make signoff`. The project's
+scan shift, clock tree and targets scripts pass on all three databases, the
+four-state script on the base, and the views check on the base's and ECO
+2's views, whose LEF and pin order are identical. What is open is listed under Open items.
 
 The sign-off command `signoff` is the project's sign-off: only its verdict
 SIGNOFF PASS signs the block off. The project's own scripts in `scripts/`
@@ -49,6 +50,20 @@ the limits for a gate without a diode (Ant.b, Ant.d) until a diffusion joins
 the net on that layer or below. A gate whose driver is joined only on a higher
 metal, as can happen at the SRAM pins, is therefore not taken as protected on
 the lower metals.
+
+## Release 1.0
+
+Release 1.0 is tag `v1.0`. It delivers the base and the ECO revision,
+`elblag_trig_eco2`, each with its GDS, scan-inserted netlist, SPEF by corner,
+LEF abstract, Liberty model by corner, SDC by mode and pin order file, from
+`make views` and `make eco2-views` (`doc/integration.rst`). Run 16
+(`runs/16_release.rst`) is `make signoff` on a fresh clone of commit
+8d9d9cf, whose build folder held runs 14 and 15: no stage of the flow was
+out of date, and the sign-off command gave SIGNOFF PASS on all three
+configurations with `--record`, with the project's checks passing on each
+revision. Its `--record` figures matched those already in
+`runs/signoff.csv`. The tagged commit adds to 8d9d9cf only the run's record
+and the documents that cite it.
 
 ## RTL freeze
 
@@ -70,7 +85,8 @@ Figures come from the runs named in the last column, recorded in
 `runs/README.rst`. Run 14's closing database has the stage inputs of commit
 4632563, and run 15 built the ECO revisions on it with the ECO scripts of
 commit 50d4f26. The bench, coverage and mutant figures are those of each
-revision's sign-off.
+revision's sign-off; ECO 2's mutant figure is from run 16, after the ECO 1
+patch gained a bench case (commit 60fc953).
 
 | Target | Specification | Base, measured | ECO revision (ECO 2), measured | Run |
 |---|---|---|---|---|
@@ -92,7 +108,7 @@ revision's sign-off.
 | DRC, LVS | clean | clean, also with the kit's extra DRC rules (run 15, on run 14's GDS) | clean; extra rules not run | 14, 15 |
 | Scan | 8 balanced chains | 8 chains of 557 | 7 chains of 557 and one of 558 | 14, 15 |
 | Coverage | 90% of lines and branches | 98.5% lines, 97.3% branches | 98.5% lines, 97.3% branches | 14, 15 |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30 (2 equivalent), 20 of 20 in control; 1 survivor, proved equivalent by the project | 28 of 30 (2 equivalent), 20 of 20 in control; 2 survivors (see Open items) | 14, 15 |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30 (2 equivalent), 20 of 20 in control; 1 survivor, proved equivalent by the project | 29 of 30 (2 equivalent), 20 of 20 in control; the same survivor | 14, 16 |
 
 ## ECO revisions
 
@@ -124,11 +140,10 @@ added with its reason.
 
 ## Open items
 
-- Both ECO revisions' mutant runs leave a survivor in the new rounding:
-  `product_i[12]` stuck at 1 in `integral_round`, which shows only at an
-  integral gain shift of 13, a shift that no case of the bench uses.
-  `make eco1-rounding-test` runs every product at every shift against the
-  rounding rule, but it is not part of the sign-off bench.
+- Release 1.0 was signed off from a build folder whose stages were up to
+  date. `make signoff` from a clean checkout with an empty build folder,
+  which rebuilds the base and both ECO revisions, was last run in run 12,
+  on earlier flow scripts and RTL, and not on the release commit.
 - `make strict-antenna` finds 8 markers on run 14's GDS, the two gate areas
   of bank 8's `write_data_q[10]` register on its write data net, counted
   unprotected on Metal4 to TopMetal2 by the stricter rule. Sign-off's
