@@ -78,7 +78,7 @@ ECO_OPENROAD := openroad -no_init -no_splash -threads 4 -exit
 ECO_SIGNOFF_FLAGS ?= --record
 ECO_ODB = build/$(1)/flow/$(2)/$(DESIGN).odb
 
-.PHONY: eco1 eco2 eco1-views eco2-views eco1-signoff eco2-signoff ci-eco
+.PHONY: eco1 eco2 eco1-views eco2-views eco1-signoff eco2-signoff ci-eco eco1-extra-drc eco2-extra-drc eco1-strict-antenna eco2-strict-antenna
 
 eco1: build/eco1/flow/stage_before/stage.rpt build/eco1/flow/final/$(DESIGN).gds build/eco1/flow/stage_after/stage.rpt
 eco2: build/eco2/flow/stage_before/stage.rpt build/eco2/flow/final/$(DESIGN).gds build/eco2/flow/stage_after/stage.rpt
@@ -181,6 +181,19 @@ $(1)-signoff: $(1) $(1)-views build/$(1)/design.json
 	    || { echo "$(1)-signoff: $$$$check failed"; status=1; }; \
 	done; \
 	exit $$$$status
+
+# The kit's DRC deck with its extra rules on the revision's GDS, from a copy
+# of its configuration with the rules on, as extra-drc does for the base
+$(1)-extra-drc: $(1) build/$(1)/design.json
+	@mkdir -p $(EXTRA_DRC_DIR)
+	sed 's/^extra_rules = false$$$$/extra_rules = true/' signoff/$(DESIGN)_$(1).toml > $(EXTRA_DRC_DIR)/$(DESIGN)_$(1).toml
+	grep -q '^extra_rules = true$$$$' $(EXTRA_DRC_DIR)/$(DESIGN)_$(1).toml
+	$(SIGNOFF) run $(EXTRA_DRC_DIR)/$(DESIGN)_$(1).toml $(if $(filter eco1,$(1)),-D base=$(ECO_BASE_FLOW)) --only drc --out build/signoff/extra_drc_$(1)
+
+# The strict antenna deck on the revision's GDS, which the revision's own
+# stage builds first
+$(1)-strict-antenna:
+	$(MAKE) --no-print-directory strict-antenna CHECK_GDS=build/$(1)/flow/final/$(DESIGN).gds STRICT_ANTENNA_DIR=build/strict_antenna_$(1)
 endef
 
 $(eval $(call eco_stages,eco1))

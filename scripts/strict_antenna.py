@@ -13,6 +13,10 @@ CATEGORIES = (["Ant.a", "Ant.c"]
               + [f"Ant.{rule}_{via}" for via in VIAS for rule in "df"]
               + ["Ant.g", "Ant.h", "Ant.i"])
 MARKERS_SHOWN = 10
+# Property that holds the cumulative ratio of each metal's Ant.b and Ant.e
+# markers in the kit's deck
+CUMULATIVE = {"Metal1": "m1_ratio", "Metal2": "sum_m1_m2", "Metal3": "sum_m1_m3", "Metal4": "sum_m1_m4",
+              "Metal5": "sum_m1_m5", "TopMetal1": "sum_m1_tm1", "TopMetal2": "sum_m1_tm2"}
 
 
 def fail(message):
@@ -51,8 +55,17 @@ def main():
     for item in root.iterfind("items/item"):
         category = item.findtext("category", "").strip().strip("'")
         counts[category] = counts.get(category, 0) + 1
-        shape = item.findtext("values/value", "").strip()
-        markers.append(f"{category} {shape}")
+        values = [value.text.strip() for value in item.iterfind("values/value") if value.text]
+        shape = values[0] if values else ""
+        # Give the cumulative ratio where the marker carries it
+        ratio = ""
+        rule, _, layer = category.partition("_")
+        if rule in ("Ant.b", "Ant.e") and layer in CUMULATIVE:
+            prefix = f"[#{CUMULATIVE[layer]}] float: "
+            found = [value[len(prefix):] for value in values if value.startswith(prefix)]
+            if found:
+                ratio = f" ratio {float(found[0]):.2f}"
+        markers.append(f"{category}{ratio} {shape}")
     for name, count in counts.items():
         print(f"{NAME}: {name:<16} {count}", flush=True)
     total = sum(counts.values())
