@@ -28,6 +28,7 @@ Run                            Commit   Stage    WNS (ns)  TNS (ns)  Hold    Ove
 `14 <14_write_turn.rst>`_      4632563  signoff  +0.330    0.000     +0.063  0         0    1,976,494
 `15 <15_eco_revisions.rst>`_   50d4f26  signoff  +0.329    0.000     +0.063  --        0    1,977,733
 `16 <16_release.rst>`_         8d9d9cf  signoff  +0.329    0.000     +0.063  --        0    1,977,733
+`17 <17_clean_release.rst>`_   5108792  signoff  +0.329    0.000     +0.063  0         0    1,977,733
 =============================  =======  =======  ========  ========  ======  ========  ===  ==========
 
 Run 1 gives the cells of synthesis alone, without the SRAMs. Run 2 stopped in
@@ -59,6 +60,10 @@ stages route only the changed nets.
 Run 16 is ``make signoff`` on a fresh clone of 8d9d9cf with a copy of the
 build folder of runs 14 and 15, in which no stage was out of date; it is
 release 1.0, and its row gives ECO 2's sign-off again.
+Run 17 is ``make signoff`` on a fresh clone of 5108792, the commit of tag
+``v1.0``, with an empty build folder. It rebuilt the base and both ECO
+revisions with databases equal to those of runs 14 and 15; its row gives
+ECO 2's sign-off and the overflow of the base's global routing.
 
 RTL freeze: the RTL was frozen at commit 1d0747b, and run 12 is the first
 whole run on it. After the freeze, an RTL change needs a reason from a

@@ -30,7 +30,10 @@ comparison. ECO 1, `elblag_trig_eco1`, and ECO 2, `elblag_trig_eco2`, were
 applied to run 14's routed base and gave SIGNOFF PASS with 30 items passed
 each, `frozen` and `goals` among them, in run 15
 (`runs/15_eco_revisions.rst`). Run 16, the release run, gave SIGNOFF PASS
-on all three configurations again from one `make signoff`. The project's
+on all three configurations again from one `make signoff`, and run 17
+(`runs/17_clean_release.rst`) did so from an empty build folder on the
+release commit, rebuilding databases equal to runs 14 and 15 byte for
+byte. The project's
 scan shift, clock tree and targets scripts pass on all three databases, the
 four-state script on the base, and the views check on the base's and ECO
 2's views, whose LEF and pin order are identical. What is open is listed under Open items.
@@ -63,7 +66,12 @@ out of date, and the sign-off command gave SIGNOFF PASS on all three
 configurations with `--record`, with the project's checks passing on each
 revision. Its `--record` figures matched those already in
 `runs/signoff.csv`. The tagged commit adds to 8d9d9cf only the run's record
-and the documents that cite it.
+and the documents that cite it. Run 17 (`runs/17_clean_release.rst`) is
+`make signoff` on a fresh clone of the tagged commit, 5108792, with an
+empty build folder: make rebuilt the base and both ECO revisions from
+synthesis, every database came out equal to those of runs 14 and 15, and
+the sign-off command gave SIGNOFF PASS on all three configurations, with
+the `lock` item judged and every project check passing.
 
 ## RTL freeze
 
@@ -105,7 +113,7 @@ patch gained a bench case (commit 60fc953).
 | Utilization | 45% | 45.8% by the plan's formula (run 11), 46.6% routed | 46.7% routed | 14, 15 |
 | Outline | 2:1, long edges north and south | 2,952 x 1,476 um die | the same | 3 |
 | Static IR drop | at most 3% per rail | 0.11%, at 66.3 mW | 0.11%, at 66.3 mW | 14, 15 |
-| DRC, LVS | clean | clean, also with the kit's extra DRC rules (run 15, on run 14's GDS) | clean; extra rules not run | 14, 15 |
+| DRC, LVS | clean | clean, also with the kit's extra DRC rules (run 15, on run 14's GDS) | clean, also with the kit's extra DRC rules (run 17, on run 15's GDS) | 14, 15, 17 |
 | Scan | 8 balanced chains | 8 chains of 557 | 7 chains of 557 and one of 558 | 14, 15 |
 | Coverage | 90% of lines and branches | 98.5% lines, 97.3% branches | 98.5% lines, 97.3% branches | 14, 15 |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30 (2 equivalent), 20 of 20 in control; 1 survivor, proved equivalent by the project | 29 of 30 (2 equivalent), 20 of 20 in control; the same survivor | 14, 16 |
@@ -140,17 +148,13 @@ added with its reason.
 
 ## Open items
 
-- Release 1.0 was signed off from a build folder whose stages were up to
-  date. `make signoff` from a clean checkout with an empty build folder,
-  which rebuilds the base and both ECO revisions, was last run in run 12,
-  on earlier flow scripts and RTL, and not on the release commit.
 - `make strict-antenna` finds 8 markers on run 14's GDS, the two gate areas
   of bank 8's `write_data_q[10]` register on its write data net, counted
-  unprotected on Metal4 to TopMetal2 by the stricter rule. Sign-off's
-  antenna check and the kit's deck pass them, and they are not repaired.
-  It was not run on the ECO revisions' GDS.
-- The kit's extra DRC rules were run on run 14's GDS (clean) and not on the
-  ECO revisions'.
+  unprotected on Metal4 to TopMetal2 by the stricter rule, at a cumulative
+  ratio of 200.77 against 200. `make eco1-strict-antenna` and
+  `make eco2-strict-antenna` find the same 8 on the ECO revisions' GDS
+  (run 17). Sign-off's antenna check and the kit's deck pass them, and
+  they are not repaired.
 - `ring_clk` is matched to `clk` on placement estimates at the slow corner.
   Routed, its mean is 0.287 ns later than `clk`'s at slow and 0.024 ns
   earlier at fast (run 14); scan shift passes hold in sign-off.
@@ -183,8 +187,8 @@ uses and stops if one of the others is missing.
 | `make eco1-views`, `make eco2-views` | Hand-off views of each ECO revision |
 | `make check-views` | The views check: the Liberty models against the block's own port timing, the SDC files, and with `VIEWS_OTHER` the LEF and pin order of two revisions |
 | `make buffer-causes` | Buffers and ties by cause (`CAUSES_STAGE=postroute` and so on) |
-| `make extra-drc` | The kit's DRC deck with its extra rules, on the routed GDS (about an hour) |
-| `make strict-antenna` | The kit's antenna deck with the stricter diode rule, on the routed GDS (`CHECK_GDS` for another), judged by `scripts/strict_antenna.py`. Not part of `make signoff` |
+| `make extra-drc` | The kit's DRC deck with its extra rules, on the routed GDS (about an hour); `make eco1-extra-drc` and `make eco2-extra-drc` on each ECO revision's |
+| `make strict-antenna` | The kit's antenna deck with the stricter diode rule, on the routed GDS (`CHECK_GDS` for another), judged by `scripts/strict_antenna.py`; `make eco1-strict-antenna` and `make eco2-strict-antenna` on each ECO revision's. Not part of `make signoff` |
 | `make eco1-src`, `make eco2-src` | Patched copies of the sources for the ECO revisions |
 
 Every stage writes a checkpoint under `build/flow/STAGE/` and is redone when
