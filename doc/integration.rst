@@ -19,7 +19,8 @@ ECO revision is reached through ``elblag_trig_eco1``, which carries the first
 change alone and has its own sign-off configuration, but is not delivered.
 The changes are described in the Elblag-TRIG ECO revisions document.
 Release 1.0 (tag ``v1.0``) holds both delivered revisions, each signed off
-in run 16.
+in run 16, and again in run 17, which rebuilt both from an empty build
+folder with databases equal to run 16's.
 
 ================  =====================  ===================================================
 Revision          Configuration          Change against the base
