@@ -39,7 +39,9 @@ structure dates left out, by a short comparison made for this record and
 not kept in the project; it found ECO 1's GDS unequal to ECO 2's. The
 detail stage's database differs in its bytes from the one in the build
 folder, while the clock tree stage that reads it wrote an equal database;
-what differs was not traced. The sign-off figures that ``--record`` wrote
+what differs was not traced. Since the base's database is run 14's, run
+14's routed picture, unit map and worst paths (``img/routed_14.png``,
+``img/units_routed_14.png`` and run 14's record) are those of run 17. The sign-off figures that ``--record`` wrote
 to ``runs/signoff.csv`` were those already in it, to the last digit, so the
 file did not change.
 
