@@ -91,7 +91,7 @@ $(FLOW_DIR)/detail/inputs.sha: $(call stage_odb,place) flow/detail.tcl flow/sett
 $(call stage_odb,detail): $(FLOW_DIR)/detail/inputs.sha
 	$(call run_stage,detail,$(OPENROAD) flow/detail.tcl)
 
-.PHONY: cts route finish views signoff extra-drc
+.PHONY: cts route finish views signoff extra-drc density-drc
 
 cts: $(call stage_odb,cts)
 
@@ -116,7 +116,10 @@ $(call stage_odb,global_route): $(FLOW_DIR)/global_route/inputs.sha
 $(FLOW_DIR)/route/inputs.sha: $(call stage_odb,global_route) flow/route.tcl flow/settings/route.tcl flow/settings/place.tcl $(FLOW_COMMON) FORCE
 	$(stamp)
 
+# Detailed routing starts only with no overflow and timing near met on the
+# global routes
 $(call stage_odb,route): $(FLOW_DIR)/route/inputs.sha
+	python3 scripts/route_gate.py $(FLOW_DIR)/global_route/global_route.log
 	$(call run_stage,route,$(OPENROAD) flow/route.tcl)
 
 # Repair on the extracted routes
@@ -151,7 +154,7 @@ VIEWS_DIR := build/views/$(DESIGN)
 views: $(VIEWS_DIR)/views.done
 
 # Hand-off views, one session for each corner and mode
-$(VIEWS_DIR)/inputs.sha: $(FINAL_GDS) flow/views.tcl flow/derate_model.py flow/settings/finish.tcl $(FLOW_COMMON) constraints/shift.sdc FORCE
+$(VIEWS_DIR)/inputs.sha: $(FINAL_GDS) flow/views.tcl flow/derate_model.py flow/scale_spef.py flow/settings/finish.tcl flow/settings/postroute.tcl $(FLOW_COMMON) constraints/shift.sdc FORCE
 	$(stamp)
 
 $(VIEWS_DIR)/views.done: $(VIEWS_DIR)/inputs.sha
@@ -196,6 +199,17 @@ extra-drc: $(FINAL_GDS)
 	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/$(DESIGN).toml > $(EXTRA_DRC_DIR)/$(DESIGN).toml
 	grep -q '^extra_rules = true$$' $(EXTRA_DRC_DIR)/$(DESIGN).toml
 	$(SIGNOFF) run $(EXTRA_DRC_DIR)/$(DESIGN).toml --only drc --out build/signoff/extra_drc
+
+# The kit's density rules, after the filler cells, on the routed GDS. The
+# block's GDS holds no metal or active fill, so the sign-off configuration
+# leaves them out and this target runs them from a copy of it with them on.
+DENSITY_DRC_DIR := build/density_rules
+
+density-drc: $(FINAL_GDS)
+	@mkdir -p $(DENSITY_DRC_DIR)
+	sed 's/^extra_rules = false$$/extra_rules = false\ndensity = true/' signoff/$(DESIGN).toml > $(DENSITY_DRC_DIR)/$(DESIGN).toml
+	grep -q '^density = true$$' $(DENSITY_DRC_DIR)/$(DESIGN).toml
+	$(SIGNOFF) run $(DENSITY_DRC_DIR)/$(DESIGN).toml --only drc --out build/signoff/density_drc
 
 # Picture of the placed design
 image: $(call stage_odb,detail)

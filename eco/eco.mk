@@ -7,7 +7,7 @@ ECO_BASE_FILES := $(shell find $(ECO_SOURCES) -type f ! -path '*/__pycache__/*' 
 ECO1_PATCHES := eco/eco1.patch
 ECO2_PATCHES := eco/eco1.patch eco/eco2.patch
 
-.PHONY: eco1-src eco2-src eco1-trigger-path-test eco2-trigger-path-test eco1-rounding-test eco-sizing eco-force
+.PHONY: eco1-src eco2-src eco1-trigger-path-test eco2-trigger-path-test eco1-rounding-test eco2-rounding-test eco-sizing eco-force
 
 eco1-src: build/eco1/src/.applied
 eco2-src: build/eco2/src/.applied
@@ -61,6 +61,9 @@ eco2-trigger-path-test: eco2-src
 eco1-rounding-test: eco1-src
 	python3 eco/rounding_check.py --src build/eco1/src --out build/eco1/rounding_check
 
+eco2-rounding-test: eco2-src
+	python3 eco/rounding_check.py --src build/eco2/src --out build/eco2/rounding_check
+
 # Synthesize the base and both revisions and time the loop filter stage
 eco-sizing: eco1-src eco2-src
 	bash eco/sizing.sh
@@ -78,7 +81,7 @@ ECO_OPENROAD := openroad -no_init -no_splash -threads 4 -exit
 ECO_SIGNOFF_FLAGS ?= --record
 ECO_ODB = build/$(1)/flow/$(2)/$(DESIGN).odb
 
-.PHONY: eco1 eco2 eco1-views eco2-views eco1-signoff eco2-signoff ci-eco eco1-extra-drc eco2-extra-drc eco1-strict-antenna eco2-strict-antenna
+.PHONY: eco1 eco2 eco1-views eco2-views eco1-signoff eco2-signoff ci-eco eco1-extra-drc eco2-extra-drc eco1-density-drc eco2-density-drc eco1-strict-antenna eco2-strict-antenna
 
 eco1: build/eco1/flow/stage_before/stage.rpt build/eco1/flow/final/$(DESIGN).gds build/eco1/flow/stage_after/stage.rpt
 eco2: build/eco2/flow/stage_before/stage.rpt build/eco2/flow/final/$(DESIGN).gds build/eco2/flow/stage_after/stage.rpt
@@ -158,7 +161,7 @@ build/$(1)/flow/stage_after/stage.rpt: build/$(1)/flow/stage_after/inputs.sha
 	@grep "^FIGURE" $$(@D)/stage_after.log
 
 # Hand-off views by the base's views script, one session for each corner and mode
-build/views/$(DESIGN)_$(1)/inputs.sha: build/$(1)/flow/final/$(DESIGN).gds flow/views.tcl flow/derate_model.py flow/settings/finish.tcl $(FLOW_COMMON) constraints/shift.sdc FORCE
+build/views/$(DESIGN)_$(1)/inputs.sha: build/$(1)/flow/final/$(DESIGN).gds flow/views.tcl flow/derate_model.py flow/scale_spef.py flow/settings/finish.tcl flow/settings/postroute.tcl $(FLOW_COMMON) constraints/shift.sdc FORCE
 	$$(stamp)
 
 build/views/$(DESIGN)_$(1)/views.done: build/views/$(DESIGN)_$(1)/inputs.sha
@@ -171,14 +174,21 @@ build/views/$(DESIGN)_$(1)/views.done: build/views/$(DESIGN)_$(1)/inputs.sha
 	@touch $$@
 
 # Sign-off of the revision, then the project's own checks on its database
+# and its RTL, and the revision's unit tests of the trigger path
 $(1)-signoff: $(1) $(1)-views build/$(1)/design.json
 	@status=0; \
 	$(SIGNOFF) run signoff/$(DESIGN)_$(1).toml $(if $(filter eco1,$(1)),-D base=$(ECO_BASE_FLOW)) $(ECO_SIGNOFF_FLAGS) --out build/signoff/$(DESIGN)_$(1) || status=1; \
-	for check in check-scan-shift check-clock-tree check-targets; do \
+	for check in check-scan-shift check-four-state check-clock-tree check-targets; do \
 	  echo "$(1)-signoff: running make $$$$check"; \
 	  $(MAKE) --no-print-directory $$$$check CHECK_ODB=$$(call ECO_ODB,$(1),final) CHECK_CHAINS=build/$(1)/flow/eco/scan_chains.rpt \
-	    CHECK_SPEF_SLOW=build/views/$(DESIGN)_$(1)/$(DESIGN)_slow.spef CHECK_SPEF_FAST=build/views/$(DESIGN)_$(1)/$(DESIGN)_fast.spef \
+	    CHECK_SPEF_SLOW=build/views/$(DESIGN)_$(1)/$(DESIGN)_slow.spef CHECK_SPEF_TYP=build/views/$(DESIGN)_$(1)/$(DESIGN)_typ.spef \
+	    CHECK_SPEF_FAST=build/views/$(DESIGN)_$(1)/$(DESIGN)_fast.spef \
+	    FOUR_STATE_DESIGN=build/$(1)/design.json FOUR_STATE_OUT=build/checks/four_state_$(1) \
 	    || { echo "$(1)-signoff: $$$$check failed"; status=1; }; \
+	done; \
+	for test in $(1)-rounding-test $(1)-trigger-path-test; do \
+	  echo "$(1)-signoff: running make $$$$test"; \
+	  $(MAKE) --no-print-directory $$$$test || { echo "$(1)-signoff: $$$$test failed"; status=1; }; \
 	done; \
 	exit $$$$status
 
@@ -190,6 +200,14 @@ $(1)-extra-drc: $(1) build/$(1)/design.json
 	grep -q '^extra_rules = true$$$$' $(EXTRA_DRC_DIR)/$(DESIGN)_$(1).toml
 	$(SIGNOFF) run $(EXTRA_DRC_DIR)/$(DESIGN)_$(1).toml $(if $(filter eco1,$(1)),-D base=$(ECO_BASE_FLOW)) --only drc --out build/signoff/extra_drc_$(1)
 
+# The kit's density rules on the revision's GDS, as density-drc does for the
+# base
+$(1)-density-drc: $(1) build/$(1)/design.json
+	@mkdir -p $(DENSITY_DRC_DIR)
+	sed 's/^extra_rules = false$$$$/extra_rules = false\ndensity = true/' signoff/$(DESIGN)_$(1).toml > $(DENSITY_DRC_DIR)/$(DESIGN)_$(1).toml
+	grep -q '^density = true$$$$' $(DENSITY_DRC_DIR)/$(DESIGN)_$(1).toml
+	$(SIGNOFF) run $(DENSITY_DRC_DIR)/$(DESIGN)_$(1).toml $(if $(filter eco1,$(1)),-D base=$(ECO_BASE_FLOW)) --only drc --out build/signoff/density_drc_$(1)
+
 # The strict antenna deck on the revision's GDS, which the revision's own
 # stage builds first
 $(1)-strict-antenna:
@@ -199,7 +217,8 @@ endef
 $(eval $(call eco_stages,eco1))
 $(eval $(call eco_stages,eco2))
 
-# Sign-off checks of both revisions that need only the sources, for CI
+# Sign-off checks and unit tests of both revisions that need only the sources, for CI
 ci-eco: build/eco1/design.json build/eco2/design.json
 	$(SIGNOFF) run signoff/$(DESIGN)_eco1.toml --only lock,design,bench --out build/signoff/ci_eco1
 	$(SIGNOFF) run signoff/$(DESIGN)_eco2.toml --only lock,design,bench --out build/signoff/ci_eco2
+	$(MAKE) --no-print-directory eco1-rounding-test eco1-trigger-path-test eco2-rounding-test eco2-trigger-path-test

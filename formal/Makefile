@@ -2,7 +2,7 @@
 #
 # The proof task must pass. The broken task runs the same property on a copy
 # of capture_ctrl with broken_read_advance.patch applied (the read position
-# advances one cycle late, so two issues in a row read the same bank), and it
+# advances one cycle late, so two reads issued in a row hit the same bank), and it
 # passes only if the solver finds that failure.
 #
 # The range proof shows that every bank number stays below 12, so the read

@@ -214,7 +214,7 @@ def port_clock(port):
 
 
 def run_session(label, task, corner, sdc, ports, views, out, deadline):
-    """Run one OpenSTA session of the helper, passing on its progress; return (exit code or 'time-out', lines)."""
+    """Run one OpenSTA session of check_views.tcl, passing on its progress; return (exit code or 'time-out', lines)."""
     log = os.path.join(out, label.replace(" ", "_") + ".log")
     env = dict(os.environ, CHECK_VIEWS_TASK=task, CHECK_VIEWS_CORNER=corner, CHECK_VIEWS_SDC=sdc,
                CHECK_VIEWS_PORTS=ports, CHECK_VIEWS_DIR=views)

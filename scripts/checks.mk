@@ -6,21 +6,25 @@ CHECK_CHAINS ?= build/flow/place/scan_chains.rpt
 # The clock tree check times the routed trees on these parasitics, and fails
 # when one is missing rather than timing without it
 CHECK_SPEF_SLOW ?= build/views/elblag_trig/elblag_trig_slow.spef
+CHECK_SPEF_TYP ?= build/views/elblag_trig/elblag_trig_typ.spef
 CHECK_SPEF_FAST ?= build/views/elblag_trig/elblag_trig_fast.spef
 CHECK_DIR := build/checks
 CHECK_OPENROAD := openroad -no_init -no_splash -threads 1 -exit
 
 .PHONY: check-scan-shift check-four-state check-clock-tree check-targets checks test-checks
-.PHONY: strict-antenna test-strict-antenna test-scale-spef
+.PHONY: strict-antenna test-strict-antenna test-scale-spef test-route-gate
 
 check-scan-shift:
 	python3 scripts/scan_shift.py $(CHECK_ODB) --chains $(CHECK_CHAINS)
 
+FOUR_STATE_DESIGN ?= design.json
+FOUR_STATE_OUT ?= build/checks/four_state
+
 check-four-state:
-	python3 scripts/four_state.py
+	python3 scripts/four_state.py --design $(FOUR_STATE_DESIGN) --out $(FOUR_STATE_OUT)
 
 check-clock-tree:
-	python3 scripts/clock_tree.py $(CHECK_ODB) --spef-slow $(CHECK_SPEF_SLOW) --spef-fast $(CHECK_SPEF_FAST)
+	python3 scripts/clock_tree.py $(CHECK_ODB) --spef-slow $(CHECK_SPEF_SLOW) --spef-typ $(CHECK_SPEF_TYP) --spef-fast $(CHECK_SPEF_FAST)
 
 check-targets:
 	python3 scripts/targets.py $(CHECK_ODB)
@@ -40,7 +44,7 @@ fi
 endef
 
 # Write each bad input from the given database, then run its check on it
-test-checks: test-strict-antenna test-scale-spef
+test-checks: test-strict-antenna test-scale-spef test-route-gate
 	@mkdir -p $(CHECK_DIR)
 	SOURCE_ODB=$(CHECK_ODB) CHAIN_REPORT=$(CHECK_CHAINS) BAD_ODB=$(CHECK_DIR)/scan_shift_bad.odb \
 	  $(CHECK_OPENROAD) tests/cases/scan_shift_bad.tcl > $(CHECK_DIR)/scan_shift_bad_write.log 2>&1
@@ -195,3 +199,9 @@ test-scale-spef:
 	@grep -qx "\\*D_NET net_a 0.00224" $(CHECK_DIR)/scale_spef_good.spef && grep -qx "2 u2:A 0.00112" $(CHECK_DIR)/scale_spef_good.spef \
 	  || { echo "test-checks: scale_spef did not scale the net's capacitance by 1.12"; exit 1; }
 	@echo "test-checks: scale_spef scaled scale_spef_good by 1.12 as it must"
+
+# Hold a global route log whose repair left congestion and a setup miss to
+# the timing gate before detailed routing, which must stop
+test-route-gate:
+	@mkdir -p $(CHECK_DIR)
+	$(call expect_failure,route_gate,route_gate_late,python3 scripts/route_gate.py tests/cases/route_gate_late.log,3 congestion markers are left; slow setup -0.812 ns is below -0.36 ns)

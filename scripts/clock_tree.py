@@ -12,7 +12,7 @@ import time
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 NAME = "clock_tree"
-CORNERS = ["slow", "fast"]
+CORNERS = ["slow", "typ", "fast"]
 CLOCKS = ["clk", "ring_clk"]
 SRAM_CLOCK_PINS = 24
 DEADLINE_SECONDS = 290
@@ -47,7 +47,8 @@ def run_corner(corner, args, out, deadline, results):
 
 
 def parse(corner, lines):
-    figures = {"arrivals": {}, "structure": {}, "unclocked": [], "count": None, "parasitics": None, "done": False}
+    figures = {"arrivals": {}, "slews": {}, "structure": {}, "unclocked": [], "count": None, "parasitics": None,
+               "done": False}
     for line in lines:
         if line.startswith("[ERROR") or line.startswith("Error"):
             fail(f"{corner}: {line}")
@@ -56,6 +57,8 @@ def parse(corner, lines):
         fields = line.split()
         if re.fullmatch(r"clock_tree: arrivals \S+ (register|sram) \d+ [-\d.]+ [-\d.]+ [-\d.]+", line):
             figures["arrivals"][(fields[2], fields[3])] = (int(fields[4]), *map(float, fields[5:8]))
+        elif re.fullmatch(r"clock_tree: slew (register|sram) \S+ [\d.]+", line):
+            figures["slews"][fields[2]] = (fields[3], float(fields[4]))
         elif re.fullmatch(r"clock_tree: structure \S+( \d+){7} \S*", line):
             figures["structure"][fields[2]] = list(map(int, fields[3:10])) + fields[10:11]
         elif re.fullmatch(r"clock_tree: unclocked count \d+", line):
@@ -70,6 +73,8 @@ def parse(corner, lines):
             fail(f"{corner}: unparsed line: {line}")
     if not figures["done"] or figures["count"] is None:
         fail(f"{corner}: the timing session did not finish")
+    if set(figures["slews"]) != {"register", "sram"}:
+        fail(f"{corner}: the timing session gave no clock pin slew of the registers and the SRAMs")
     return figures
 
 
@@ -78,6 +83,7 @@ def main():
     parser.add_argument("design", nargs="?", default="build/flow/final/elblag_trig.odb", help="database (.odb)")
     parser.add_argument("--spef", help="parasitics for both corners")
     parser.add_argument("--spef-slow", help="parasitics for the slow corner")
+    parser.add_argument("--spef-typ", help="parasitics for the typical corner")
     parser.add_argument("--spef-fast", help="parasitics for the fast corner")
     parser.add_argument("--out", default="build/checks/clock_tree", help="work folder")
     args = parser.parse_args()
@@ -85,7 +91,7 @@ def main():
     start = time.monotonic()
 
     # Check the inputs and tools
-    for path in [args.design, args.spef, args.spef_slow, args.spef_fast, "constraints/func.sdc"]:
+    for path in [args.design, args.spef, args.spef_slow, args.spef_typ, args.spef_fast, "constraints/func.sdc"]:
         if path and not os.path.isfile(os.path.join(ROOT, path)):
             fail(f"no file {path}")
     if not args.design.endswith(".odb"):
@@ -97,7 +103,7 @@ def main():
     os.makedirs(out)
 
     # Time the trees at both corners, one session each
-    say(f"timing {args.design} at the {' and '.join(CORNERS)} corners (logs in {args.out})")
+    say(f"timing {args.design} at the {', '.join(CORNERS[:-1])} and {CORNERS[-1]} corners (logs in {args.out})")
     results = {}
     threads = [threading.Thread(target=run_corner, args=(corner, args, out, deadline, results)) for corner in CORNERS]
     for thread in threads:
@@ -134,6 +140,14 @@ def main():
         if clock == "clk" and sram_pins != SRAM_CLOCK_PINS:
             failures.append(f"{sram_pins} SRAM clock pins on clk, expected {SRAM_CLOCK_PINS}")
     say("the specification sets no skew or insertion delay for either tree, so these figures are not held to a limit")
+
+    # Print the slowest clock edge at the registers and at the SRAM clock pins
+    say("slowest clock pin edge, rise or fall (ps)")
+    for corner in CORNERS:
+        for label, group in [("registers", "register"), ("SRAM pins", "sram")]:
+            name, slew = figures[corner]["slews"][group]
+            say(f"{corner:<6} {label:<10} {slew * 1000:>7.1f}  {name}")
+    say("sign-off holds clock pin slew at the typical corner, so these figures are not held to a limit here")
 
     # Report each tree's structure from the first corner's session
     for clock in CLOCKS:

@@ -1,10 +1,11 @@
 # Clock tree figures at one corner
 source flow/settings.tcl
+source flow/settings/finish.tcl
 set corner $::env(CLOCK_TREE_CORNER)
 set_thread_count 2
 
 # Read the design at this corner alone
-foreach lib [set ${corner}_libs] {
+foreach lib [dict get $view_libs $corner] {
   read_liberty $lib
 }
 read_db $::env(CLOCK_TREE_ODB)
@@ -22,9 +23,11 @@ if {$::env(CLOCK_TREE_SPEF) ne ""} {
   puts "clock_tree: corner $corner parasitics estimated from placement"
 }
 
-# Collect the rising arrival at every register and SRAM clock pin, by clock
+# Collect the rising arrival at every register and SRAM clock pin, by clock,
+# and the slowest clock edge of each group
 set arrivals {}
 set unclocked {}
+set slews [dict create register {"" 0.0} sram {"" 0.0}]
 foreach pin [all_registers -clock_pins] {
   set cell [get_cells -of_objects $pin]
   set group [expr {[get_property [get_lib_cells -of_objects $cell] is_memory] ? "sram" : "register"}]
@@ -37,6 +40,13 @@ foreach pin [all_registers -clock_pins] {
   foreach clock $clocks {
     dict lappend arrivals "[get_property $clock name] $group" $arrival
   }
+  set slew [tcl::mathfunc::max [get_property $pin slew_max_rise] [get_property $pin slew_max_fall]]
+  if {$slew > [lindex [dict get $slews $group] 1]} {
+    dict set slews $group [list [get_full_name $pin] $slew]
+  }
+}
+dict for {group worst} $slews {
+  puts [format "clock_tree: slew %s %s %.4f" $group {*}$worst]
 }
 dict for {key values} $arrivals {
   set sum 0.0

@@ -125,7 +125,8 @@ from = ["rst_n", "ring_rst_n"]
 modes = ["shift"]
 reason = "scan_mode bypasses both reset synchronizers, so the reset pins reach the flip-flops directly, and the tester holds them still while it shifts"
 
-# The extra rules of the kit's deck, as at a release of over 10,000 cells.
-# They passed on the first routed layout (run 8) and take an hour of the run.
+# The extra rules of the kit's deck take over an hour on this die, so they
+# run apart from sign-off in a copy of this file that turns them on (make
+# extra-drc and its ECO forms), as the density rules do (make density-drc).
 [decks]
 extra_rules = false
