@@ -50,60 +50,11 @@ foreach {corner factor} [list slow $post_max_cap_scale fast $post_min_cap_scale]
 report_corners "extracted"
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $stage/electrical_before.rpt
 
-# Find the registers on port paths: those that take an input port, other
-# than the clocks, scan controls and resets, and those that drive an output
-proc port_registers {} {
-  set registers {}
-  foreach port [all_inputs -no_clocks] {
-    if {[get_name $port] in {scan_en scan_mode rst_n ring_rst_n}} continue
-    foreach pin [sta::get_fanout -from $port -endpoints_only -flat] {
-      if {![get_property $pin is_port]} {
-        lappend registers [get_name [get_cells -of_objects $pin]]
-      }
-    }
-  }
-  foreach port [all_outputs] {
-    foreach pin [sta::get_fanin -to $port -startpoints_only -flat] {
-      if {![get_property $pin is_port]} {
-        lappend registers [get_name [get_cells -of_objects $pin]]
-      }
-    }
-  }
-  return [lsort -unique $registers]
-}
-
-# Delay the clock pins of the port registers that the routed tree reaches
-# early, a leaf net at a time, so that every port register stays within the
-# port skew limit of its clock's mean arrival at every corner
-set ports [port_registers]
-puts "postroute: [llength $ports] registers on port paths"
+# Open the routes for incremental repair
 set before [net_pins]
 remove_fillers
 set cells [llength [$block getInsts]]
 global_route -start_incremental
-for {set round 1} {$round <= $port_skew_rounds} {incr round} {
-  set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
-  set early {}
-  dict for {clock pins} $latencies {
-    set times [lmap corners [dict values $pins] {dict get $corners slow}]
-    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-    dict for {pin corners} $pins {
-      set register [get_name [$pin instance]]
-      if {$register ni $ports} continue
-      if {[dict get $corners slow] < $mean - $port_skew_band * 1e-9} {
-        dict lappend early [get_name [get_nets -of_objects $pin]] [get_full_name $pin]
-      }
-    }
-  }
-  if {![dict size $early]} break
-  set count 0
-  dict for {net pins} $early {
-    insert_buffer -buffer_cell $port_skew_cell -net $net -load_pins $pins \
-      -buffer_name port_clock_delay_${round}_$count -net_name port_clock_${round}_$count
-    incr count [llength $pins]
-  }
-  puts "postroute: round $round delayed the clocks of $count port registers on [dict size $early] nets"
-}
 
 # Repair slew, setup and hold
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_wire_length $max_wire_length

@@ -12,10 +12,3 @@ set post_setup_margin 0.3
 set post_hold_margin 0.1
 set post_max_buffer_percent 20
 
-# Port registers more than the band ahead of their clock's mean arrival at
-# the slow corner get a buffer on their clock pins, in a few rounds. A delay
-# cell drove the clock pins with edges of up to 510 ps at the typical corner
-# (run 9), so the delay is built from buffers.
-set port_skew_cell sg13g2_buf_2
-set port_skew_band 0.25
-set port_skew_rounds 6
