@@ -4,6 +4,7 @@
 # takes the slow corner's clock-to-output at every corner.
 source flow/settings.tcl
 source flow/settings/finish.tcl
+source flow/settings/postroute.tcl
 set out $::env(FLOW_DIR)
 set views $::env(VIEWS_DIR)
 set view $::env(VIEW)
@@ -122,11 +123,20 @@ if {$view in {slow typ fast}} {
   close $channel
   read_sdc $model_sdc
 
-  # Extract this corner's parasitics
+  # Extract this corner's parasitics. The kit has one nominal RC model, so
+  # the slow and fast files take its capacitance scaled to maximum and
+  # minimum RC, as the repair on the extracted routes times them.
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $rcx_rules
-  write_spef $views/${design}_$corner.spef
-  read_spef $views/${design}_$corner.spef
+  set spef $views/${design}_$corner.spef
+  if {$corner eq "typ"} {
+    write_spef $spef
+  } else {
+    write_spef $work/nominal_$corner.spef
+    set factor [dict get [list slow $post_max_cap_scale fast $post_min_cap_scale] $corner]
+    exec python3 flow/scale_spef.py $work/nominal_$corner.spef $spef $factor >@ stdout 2>@ stderr
+  }
+  read_spef $spef
   puts "views: wrote ${design}_$corner.spef"
 
   # Write the tool's model before any timing with the parasitics. It times
