@@ -170,6 +170,51 @@ by about 0.35 ns at the fast corner), and the gating of the first
 pass-through stage on ``pt_in_valid``, which puts an input pin on a clock
 gate enable. These stay open and are listed in the README.
 
+Rows R2 and R3 describe the clock stage as run 13 had it, which stopped on a
+clock net over the fanout limit. On run 14's netlist the tree builder hung 16
+loads on the root buffer of three compact gated nets, and the stage now
+splits such a net by place into buffered groups of at most 8 instead of
+stopping. That step was reviewed on its own, below.
+
+Review of the clock tree split
+------------------------------
+
+The split of clock nets over the fanout limit, added in run 14, was
+reviewed against the specification, the plan and run 14's record alone. The
+split itself gave no failing case: halving by count turns at most 64 loads
+into at most 8 groups of at most 8, and port skew and hold were measured
+after it. The findings on the tree as a whole:
+
+==  =======================================  ========  ========================================  =============================
+ID  Failing case                             Severity  Fix                                       Covered by
+==  =======================================  ========  ========================================  =============================
+S1  Bank 6's ``B_CLK`` is over 0.40 ns at    serious   Open. The clock tree script now prints    Clock tree script (slowest
+    slow, and the plan gives no typical                the slowest SRAM clock edge at each       SRAM clock edge); runs 18
+    figure for the SRAM clock pins. The                corner: 330 ps at typical (run 18).       and 19
+    builder hung the clock pins of banks 3,            A clock buffer for each SRAM took it to
+    4 and 6 on one delay buffer across                 24 ps in run 19, but widened the
+    700 um of wire, so the pin is likely               register skew at slow from 0.58 to
+    far over 150 ps at typical.                        0.84 ns, so it is not adopted yet.
+S2  A port register may sit up to 0.5 ns     moderate  No change. Sign-off times every port      Sign-off slack and port skew
+    before its clock's mean, and with the              path on the routed tree with its          items
+    clock's 5% derate on a 3 ns insertion              derates, and the plan's budget table is
+    delay, ``m_cap_tdata[22]`` keeps                   the split of the period at the mean
+    2.95 ns of the 3.33 ns budget. At the              arrival. Sign-off measured 0.143 ns
+    limit of the skew rule its +0.330 ns               of port skew in run 14.
+    would be about -0.1 ns.
+S3  ECO 2 adds three flip-flops to eight     moderate  ECO 2 adds one flip-flop to the frozen    ECO 2 record (chains, frozen)
+    full chains of 557, one perhaps on                 netlist, ``overrun_flag`` on ``clk``,
+    ``ring_clk``, with no rule for its                 since both flip-flops of status bit 66
+    chain or leaf.                                     are in the base. It joins a ``clk`` leaf
+                                                       with room and chain 1, which then holds
+                                                       558, within the one flip-flop that the
+                                                       balance allows.
+S4  The plan matches the mean of             moderate  Kept as an open item. Every crossing      README, open items; the clock
+    ``ring_clk`` to ``clk`` within 0.1 ns,             between the trees in a chain has a        tree script prints both means
+    and routed they are 0.287 ns apart at              lockup latch, and sign-off passes hold
+    slow.                                              in shift with +0.063 ns.
+==  =======================================  ========  ========================================  =============================
+
 Review of the write port turn and the read data buffers
 -------------------------------------------------------
 
@@ -231,4 +276,5 @@ legalization moves each buffer into the write port strip. The change moves
 the lines of ``capture_ctrl.sv`` after line 149 by 28 and updates the two
 proof patches but no ECO patch, and whether the ECO patches still apply was
 not checked. The timing figures are estimates from run 13's paths, because
-the flow was not run on the change.
+the flow was not run on the change. Run 14 then ran the flow on it and
+signed it off, and run 15 applied both ECO patches to it.

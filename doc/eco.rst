@@ -182,8 +182,10 @@ Logic cells of the overrun flag behind the kept nets                          3
 
 ECO 1 adds about 70 cells and costs the stage 2.1 ns. The base keeps 5.0 ns
 on that stage at synthesis, above the reserve of 2.5 ns that the
-implementation plan sets. ECO 2 adds three flip-flops and about six logic
-cells. The term cone differs by 11 cells between ECO 1 and ECO 2 although
+implementation plan sets. In this synthesis ECO 2 has three flip-flops and
+about six logic cells more than ECO 1. The frozen netlist already holds the
+two flip-flops of status bit 66, so on the routed database ECO 2 adds one
+flip-flop, ``overrun_flag``. The term cone differs by 11 cells between ECO 1 and ECO 2 although
 its RTL is the same, which shows how far ABC's mapping varies from run to
 run.
 

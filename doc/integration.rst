@@ -19,8 +19,9 @@ ECO revision is reached through ``elblag_trig_eco1``, which carries the first
 change alone and has its own sign-off configuration, but is not delivered.
 The changes are described in the Elblag-TRIG ECO revisions document.
 Release 1.0 (tag ``v1.0``) holds both delivered revisions, each signed off
-in run 16, and again in run 17, which rebuilt both from an empty build
-folder with databases equal to run 16's.
+in run 18. Their databases are those that run 17 rebuilt from an empty
+build folder, and run 18 wrote their views again with the corner
+parasitics described below.
 
 ================  =====================  ===================================================
 Revision          Configuration          Change against the base
@@ -49,9 +50,8 @@ run:
 
    make check-views VIEWS=build/views/elblag_trig_eco2 VIEWS_OTHER=build/views/elblag_trig
 
-``make signoff`` builds the views of all three revisions: the base in run
-14, and ECO 1 and ECO 2 on run 14's routed base in run 15, where the views
-check passed both ways between the base and ECO 2.
+``make signoff`` builds the views of all three revisions, and in run 18 the
+views check passed both ways between the base and ECO 2.
 
 Deliverables
 ------------
@@ -75,9 +75,20 @@ File                          Content
 ============================  ============================================================
 
 The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast
-(1.32 V, -40 C). The kit's extraction rules have one RC model, so the three
-SPEF files hold the same nominal parasitics. Sign-off itself times the slow
-corner with maximum and the fast corner with minimum RC.
+(1.32 V, -40 C). The kit's extraction rules have one nominal RC model. The
+typical SPEF holds it, and the slow and fast files hold its capacitance
+scaled by 1.12 and 0.88, which is how the flow times maximum and minimum RC
+in its repair on the extracted routes. Each corner's Liberty model is timed
+on its own file. Sign-off extracts its own parasitics for maximum and
+minimum RC, so its figures differ slightly from timing on these files.
+
+The GDS holds the cells, the SRAMs as the kit's cells, the routing and the
+filler cells, but no metal or Activ fill. It is clean under the kit's main
+and extra DRC rules. The kit's density rules fail on the block alone (run 18,
+``make density-drc``): the global minimum density of Activ, Metal1 to Metal5,
+TopMetal1 and TopMetal2, and the 25% coverage of Metal1 to Metal5 in 800 um
+windows. Your fill must therefore cover the block's area on every layer, and
+TopMetal2 is yours in any case.
 
 Connecting the block
 --------------------
@@ -154,11 +165,12 @@ Ports                           Outside   Inside    Drive or load
                                                     ``ring_clk``
 ==============================  ========  ========  ==================================
 
-``clk`` reaches the block's registers 2.74 to 3.28 ns after the edge at the
-sg13g2_buf_8 in front of its pin at the slow corner (mean 2.98 ns), and 1.31
-to 1.60 ns at the fast corner, without derates (run 14); ``ring_clk`` reaches
-its registers 3.09 to 3.34 ns and 1.31 to 1.46 ns after its edge. The ECO
-revision's arrivals are within 2 ps of these (run 15). Your clock tree
+``clk`` reaches the block's registers 2.81 to 3.38 ns after the edge at the
+sg13g2_buf_8 in front of its pin at the slow corner (mean 3.05 ns), and 1.27
+to 1.55 ns at the fast corner (mean 1.38 ns), without derates on the views'
+parasitics (run 18); ``ring_clk`` reaches its registers 3.14 to 3.38 ns and
+1.30 to 1.44 ns after its edge. The ECO revision's arrivals are within
+2 ps of these (run 18). Your clock tree
 must allow for this insertion delay when it balances the block against its
 neighbours.
 
@@ -169,10 +181,10 @@ SDC. The block's SDC files serve to time the block alone. They source
 nothing and name no file, and their port delays refer to one register's
 clock pin, which stands for the mean clock arrival of its clock. That
 register is chosen from the routed clock arrivals at the typical corner. In
-run 14's views, the ``clk`` register arrives 55 ps after the mean at the
-slow corner and 14 ps before it at fast, and the ``ring_clk`` register at
-the mean at slow and 3 ps after it at fast, without derates on the views'
-parasitics.
+run 18's views, the ``clk`` register arrives 43 ps after the mean at the
+slow corner and 5 ps before it at fast, and the ``ring_clk`` register 1 ps
+before the mean at slow and 3 ps after it at fast, without derates on the
+views' parasitics.
 
 The Liberty models are meant for planning. Each holds a setup and hold arc
 on every input and one clock-to-output arc on every output, from the clock
@@ -197,22 +209,23 @@ time with the models:
 
 ``make check-views`` compares every arc with the block's own timing of the
 same path on its netlist and SPEF, with the functional SDC and its derates,
-and allows 20 ps. On run 14's views it compared 1,100 arcs at each corner:
+and allows 20 ps. On run 18's views it compared 1,100 arcs at each corner:
 
 ======================================  ===============================  ==============
-Figure (views of run 14)                Slow                             Fast
+Figure (views of run 18)                Slow                             Fast
 ======================================  ===============================  ==============
 Arcs against the block, with derates    Within 1 ps                      Within 1 ps
-The same arcs without the derates       Up to 242 ps apart               Up to 111 ps
+The same arcs without the derates       Up to 248 ps apart               Up to 108 ps
 ======================================  ===============================  ==============
 
 The second row is the block's OCV that the arcs hold. The clock-to-output
 arc is the latest output change. The block's earliest output change, with
-the early derates, comes up to 540 ps before the model's arc at slow
+the early derates, comes up to 562 ps before the model's arc at slow
 (``pt_out_data[17]``), which a single arc cannot show, so hold at your
 receivers must come from flat timing. An output pin of the model carries
 the capacitance of the block's own net from its output buffer to the pin
-(at most 4.6 fF, on ``trig_index[17]``), and your timer adds it to your
+(at most 5.2 fF at slow, 4.6 fF at typical and 4.1 fF at fast, on
+``trig_index[17]``), and your timer adds it to your
 load, as the model intends. The models leave out the clock port's
 driving cell, so their arcs start at the pin.
 
@@ -231,8 +244,8 @@ Static IR drop is limited to 3% per rail (36 mV at the typical 1.20 V). In
 a hierarchy the drops of the levels add, so the limit is shared out. The
 block's share is the drop from its TopMetal1 pins to its cell rails and SRAM
 pins, with every TopMetal1 pin fed as a source at the power of the block's
-workload run. Its sign-off holds that share to 3%, and run 14 measured
-0.11% (1.3 mV) at 66.3 mW, as run 15 did for the ECO revision. The drop in your TopMetal2 grid, bumps and
+workload run. Its sign-off holds that share to 3%, and run 18 measured
+0.11% (1.3 mV) at 66.3 mW in both revisions. The drop in your TopMetal2 grid, bumps and
 package up to the block's pins adds to it. If the chip holds 3% from bump to
 cell, that leaves 2.89% for your share. If your grid reaches only some of the straps, the block's own drop
 rises above what was signed off.
@@ -291,17 +304,18 @@ Figures that rest on the kit's SRAM views
 The twelve SRAMs are the kit's RM_IHPSG13_2P_256x32_c2_bm_bist, and the
 figures below are only as good as its views. Take them as estimates.
 
-The figure marked "views" was timed on run 14's routed database with its
-nominal SPEF from the views and the functional SDC, and not by sign-off.
+The figure marked "views" was timed on run 18's routed database with the
+slow SPEF of its views and the functional SDC, and not by sign-off. On the
+nominal SPEF the same path has +4.21 ns.
 
 =========================================  ==================================  ================================
-Figure                                     Rests on                            Run 14
+Figure                                     Rests on                            Run 18
 =========================================  ==================================  ================================
 Hold at the SRAM inputs, and the delay     SRAM Liberty hold, slow and fast    +0.215 ns slow, +0.063 ns fast
 cells in front of them                                                         (sign-off)
-Capture buffer read, multicycle of 2       SRAM Liberty clock-to-output        +4.21 ns setup slack at slow
+Capture buffer read, multicycle of 2       SRAM Liberty clock-to-output        +3.91 ns setup slack at slow
                                            (5.25 ns at slow)                   (views)
-SRAM clock pin arrival                     SRAM Liberty pin capacitance        2.99 to 3.35 ns at slow
+SRAM clock pin arrival                     SRAM Liberty pin capacitance        3.06 to 3.44 ns at slow
 Every fast figure through the SRAMs        SRAM Liberty at -55 C, with the
                                            cells at -40 C
 Static IR drop and power                   SRAM Liberty power, no drop inside  0.11% at 66.3 mW

@@ -176,7 +176,7 @@ Clocks, resets and modes
 ============  ==================  =========  =================================================
 Clock         ``func``            ``shift``  Sinks
 ============  ==================  =========  =================================================
-``clk``       7.142 ns (140 MHz)  40 ns      3,766 registers and the 24 SRAM clock pins
+``clk``       7.142 ns (140 MHz)  40 ns      3,778 registers and the 24 SRAM clock pins
 ``ring_clk``  50 ns (20 MHz)      40 ns      682 registers
 ============  ==================  =========  =================================================
 
@@ -185,7 +185,7 @@ asynchronous. In ``shift`` both are 1, and the tester drives both clock ports
 from its one 25 MHz scan clock, so the clocks are related. Setup uncertainty
 is 0.21 ns and hold uncertainty 50 ps in both modes, with 5% OCV derates.
 
-The sink counts are those of run 13's clock tree script, lockup latches
+The sink counts are those of run 14's clock tree script, lockup latches
 included.
 
 Full scan has 8 chains, balanced to within one flip-flop. Every flip-flop is
@@ -194,10 +194,10 @@ stitched right after global placement. The main domain's flip-flops are cut
 into eight horizontal bands, one for each chain, and each chain runs east
 along the upper half of its band and back west along the lower half, so that
 it ends near its scan output on the west edge, on the register nearest that
-pin. Run 13 cut four chains of 556 and four of 555, which hold all 4,444
-flip-flops, and each ends 100 to 750 um from its pin. Where
+pin. Run 14 cut eight chains of 557, which hold all 4,456 flip-flops, and
+each ends 55 to 688 um from its pin. Where
 a chain passes from one clock tree to the other it goes through a lockup
-latch (sg13g2_dllrq_1, RESET_B tied high). The 679 ``ring_clk`` registers sit
+latch (sg13g2_dllrq_1, RESET_B tied high). The 680 ``ring_clk`` flip-flops sit
 inside chains 0 and 1, each of which has two lockup latches, so every chain
 starts and ends on a ``clk`` register. No chain ends on the first stage of a
 synchronizer. The scan ports stand in the RTL with ``scan_out`` tied low, and
@@ -244,10 +244,37 @@ region buffers and the 24 SRAM clock pins, and a tree below each gate and
 region buffer. Leaves take at most 8 registers within 60 um, for the
 Liberty's fanout limit of 8, and the upper levels have a buffer (sg13g2_buf_4,
 _8 or _16) every 150 um. At 200 um and more, the builder hung up to 32 leaf
-clusters of a compact gated net on one buffer, over the fanout limit. The builder balances the latency of every branch
-against the longest with delay buffers, so the gated and ungated registers
-and the SRAM clock pins are balanced against each other, and a port
-register is at the mean like any other.
+clusters of a compact gated net on one buffer, over the fanout limit. The
+builder balances the latency of every branch against the longest with delay
+buffers, so the gated and ungated registers and the SRAM clock pins are
+balanced against each other, and a port register is at the mean like any
+other.
+
+Where the builder still leaves a clock net with more than 8 loads, the stage
+sorts the loads along the longer side of their spread and cuts them into
+halves by count until each group has at most 8, and drives each group from
+a sg13g2_buf_8 at its centre. In run 14 this split
+the root nets of three compact gated trees (``status_copy``,
+``status_transfer`` and one correlator advance gate), 16 loads each, into
+two groups. The stage stops if a net would need more than 8 groups.
+
+The routed trees, from the project's clock tree script on run 18's database
+and hand-off parasitics (arrivals without derates, registers only):
+
+============  =======  =====  =============  ==============  ==============
+Tree          Buffers  Gates  Buffer levels  Slow: skew,     Fast: skew,
+                              to the sinks   mean (ns)       mean (ns)
+============  =======  =====  =============  ==============  ==============
+``clk``       1,357    33     18 to 26       0.578, 3.051    0.273, 1.382
+``ring_clk``  202      2      15 to 19       0.241, 3.308    0.143, 1.380
+============  =======  =====  =============  ==============  ==============
+
+The buffer levels count every buffer between the port and a sink, the
+builder's delay buffers included. At the slow corner the SRAM clock pins see
+the edge 3.06 to 3.44 ns after the port, and the registers 2.81 to 3.38 ns.
+The slowest register clock edge is 68 ps at the typical corner, but the
+builder hung the clock pins of banks 3, 4 and 6 on one delay buffer across
+700 um of wire, and bank 6's ``B_CLK`` sees 330 ps there (403 ps at slow).
 
 The builder balances on its own estimate of the wires. On the global routes
 of run 13 the main clock's registers spread from 2.77 to 3.52 ns at the slow
@@ -258,8 +285,8 @@ slack worse (-0.786 against -0.630 ns), so the tree is left as the builder
 and the sink preparation make it. The project's clock tree script measures
 the routed trees, and its figures are in the README.
 
-A leaf takes at most 8 registers, so ECO 2's new flip-flop joins a leaf with
-fewer than 8, and the ECO cells of ECO 1 are placed at the centre of the
+A leaf takes at most 8 registers, so ECO 2's new flip-flop joins a leaf of
+its own clock with fewer than 8, and the ECO cells of ECO 1 are placed at the centre of the
 cells they connect to, inside or beside the carrier loop region, whose
 density of 0.45 leaves room for them.
 
@@ -267,7 +294,10 @@ In ``shift`` the paths between the two trees are timed for hold, and run 8
 failed them by up to 1.40 ns. The clock tree stage therefore delays the
 ``ring_clk`` tree at its root until its mean insertion delay is within 0.1 ns
 of the ``clk`` tree's at the slow corner, and repairs hold with the ``shift``
-constraints as well.
+constraints as well. The match is made on placement estimates. Routed, the
+``ring_clk`` mean is 0.257 ns later than the ``clk`` mean at the slow corner
+and equal to it at the fast corner (run 18), and sign-off passes hold in
+``shift`` with +0.063 ns.
 
 Resets and crossings
 ~~~~~~~~~~~~~~~~~~~~
@@ -463,6 +493,18 @@ pin edge, beyond the 10 um keep-out, so that the hold cells and registers of
 a bank sit between its macro and the broadcast. A strip is 34% full at
 placement.
 
+The write broadcast is the write data (32 bits, the slice's
+``sample_data`` register) and the write address (8 bits, from
+``capture_ctrl``), both in the west strip, to the registers of all twelve
+write ports, 480 loads up to 2.8 mm away, and it has a whole cycle, since every
+bank registers its own port. Repair at placement builds its fanout tree from
+sg13g2_buf_2 and stronger buffers and puts a repeater on any wire longer than
+1,500 um (``flow/settings/place.tcl``). The weakest buffer is left out
+because, as a fanout buffer of the broadcast, it drove 0.2 to 0.5 pF with
+3 ns edges in run 12. A register stage per SRAM row was kept in reserve and
+was not needed: from run 14 on no write port path is among the 20 worst
+setup paths on the global routes or at sign-off.
+
 The raw bus runs in a corridor at x = 190 to 436 um of the west strip, where
 no macro stands. The first stage's registers sit at the south edge and the
 second stage's at the north edge, about 1,455 um apart, and the 129 wires
@@ -551,11 +593,12 @@ before the flow goes on to the clock tree. Run 4 reached -0.045 ns (TNS
 stage repairs setup before legalization. Without that repair the carrier
 loop's rotator paths failed by up to 0.501 ns on the first core (run 3).
 
-Timing on the routed design is measured at sign-off. The first whole
-sign-off (run 8) still fails setup by 1.888 ns in ``func`` and hold by
-1.400 ns in ``shift`` at the slow corner, and the port registers spread by
-0.80 ns against a limit of 0.5 ns. The setup misses are mostly the nets
-across the center SRAM rows described under Regions.
+Timing on the routed design is measured at sign-off. Run 14 met setup at
+the slow corner with +0.330 ns in ``func``, hold at every corner and mode
+with at least +0.063 ns, and the port skew limit with 0.143 ns. The first
+whole sign-off (run 8) had failed setup by 1.888 ns, mostly on the nets
+across the centre SRAM rows described under Regions, and run 12 by 1.944 ns,
+on the write port broadcast and the skew of the gated write clocks.
 
 ECO 1 lands in the carrier loop stage that forms ``proportional_term`` and
 ``integral_term`` from the products (the trigger path specification, section
@@ -574,11 +617,15 @@ Base, synthesis                                    5.0         ECO 1 sizing
 ECO 1, synthesis                                   2.9         ECO 1 sizing
 Base at placement, into ``proportional_term``      3.59        4
 Base at placement, into ``integral_term``          4.18        4
+Base routed, into ``proportional_term``            2.701       14
+ECO 1 routed, into the term registers              0.573       15
 =================================================  ==========  =================
 
 The rounding takes 2.1 ns of the stage at synthesis. The base keeps the
-reserve at synthesis and at placement, and the routed figure is measured at
-sign-off of the base.
+reserve at synthesis, at placement and routed. The routed figures are timed
+by ``eco/stage_slack.tcl`` on each database with the flow's nominal
+extraction at the slow corner with OCV, and sign-off's worst setup slack of
+the whole design, on maximum RC, is +0.330 ns in the base and in ECO 1.
 
 The SRAM's Liberty asks for up to 0.99 ns of hold on its inputs at the slow
 corner and 0.45 ns at the fast corner, on 52 inputs of each macro, against

@@ -173,6 +173,48 @@ and the clock tree:
 .. image:: img/units_routed_14.png
    :width: 720
 
+Buffers by cause
+----------------
+
+``make buffer-causes CAUSES_STAGE=final`` on run 14's final database, read
+again after run 17 on the build folder of runs 14 and 15, beside run 13's
+table (its run 12 and run 13 columns):
+
+=====================  ======  ======  ======
+Cause                  Run 12  Run 13  Run 14
+=====================  ======  ======  ======
+Port buffers           184     398     398
+Fanout repair          984     3,187   3,217
+Slew and long wires    871     2,265   720
+Setup repair           10,192  191     249
+Hold repair            3,655   1,992   1,951
+Clock tree             1,442   1,314   1,309
+Antenna diodes         392     269     379
+Ties                   4,466   4,466   4,466
+SRAM read data         --      --      387
+Synthesis buffers      --      --      13
+Logic                  42,572  42,613  42,557
+=====================  ======  ======  ======
+
+::
+
+   causes: logic         42557
+   causes: fanout         3217
+   causes: hold           1951
+   causes: tree           1309
+   causes: other           387
+   causes: buffers+ties  13089 of 55646 cells
+
+The 387 cells that the script counts as other are the 384 sg13g2_buf_4 at
+the SRAM read data outputs, which the detail stage names from one base name,
+and the 3 input buffers of the pin repair stage. Between runs 13 and
+14 the slew and long wire repair fell from 2,265 to 720 cells while the SRAM
+read data outputs gained their 384 buffers; which nets the drop came from
+was not traced. The 55,646 cells are
+sign-off's placed cell count, and the targets script's 55,267 leaves out the
+379 antenna diodes. Run 13 did not count the SRAM read data and synthesis
+buffers apart.
+
 Worst paths
 -----------
 

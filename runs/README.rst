@@ -29,9 +29,14 @@ Run                            Commit   Stage    WNS (ns)  TNS (ns)  Hold    Ove
 `15 <15_eco_revisions.rst>`_   50d4f26  signoff  +0.329    0.000     +0.063  --        0    1,977,733
 `16 <16_release.rst>`_         8d9d9cf  signoff  +0.329    0.000     +0.063  --        0    1,977,733
 `17 <17_clean_release.rst>`_   5108792  signoff  +0.329    0.000     +0.063  0         0    1,977,733
+`18 <18_release.rst>`_         1b524eb  signoff  +0.329    0.000     +0.063  --        0    1,977,733
+`19 <19_sram_clock.rst>`_      1b524eb  signoff  +0.363    0.000     +0.114  0         0    1,974,485
 =============================  =======  =======  ========  ========  ======  ========  ===  ==========
 
-Run 1 gives the cells of synthesis alone, without the SRAMs. Run 2 stopped in
+Run 1 gives the cells of synthesis alone, without the SRAMs. The ECO 1
+patch was sized before the netlist froze by synthesis alone, in
+`eco1-sizing.rst <eco1-sizing.rst>`_, which is not a run of the flow and has
+no row. Run 2 stopped in
 the power grid. The checks of the flow are recorded in
 `05_flow_checks.rst <05_flow_checks.rst>`_.
 
@@ -64,6 +69,16 @@ Run 17 is ``make signoff`` on a fresh clone of 5108792, the commit of tag
 ``v1.0``, with an empty build folder. It rebuilt the base and both ECO
 revisions with databases equal to those of runs 14 and 15; its row gives
 ECO 2's sign-off and the overflow of the base's global routing.
+Run 18 is ``make signoff`` on a clone with the stage inputs of commit
+1b524eb and a copy of run 17's build folder. It ran the repair stages after
+detailed routing again, with databases equal to run 17's, wrote the views
+of every revision again with scaled corner parasitics, and gave SIGNOFF
+PASS on all three configurations; its row gives ECO 2's sign-off. Tag
+``v1.0`` marked the commit that records run 16 (5108792) until run 18, and
+now marks the commit that records run 18.
+Run 19 is a trial of a clock buffer for each SRAM, on the stage inputs of
+1b524eb with the change that its record shows, from the clock tree stage
+on; its row gives the base's sign-off. The change is not in the flow.
 
 RTL freeze: the RTL was frozen at commit 1d0747b, and run 12 is the first
 whole run on it. After the freeze, an RTL change needs a reason from a
