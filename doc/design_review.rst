@@ -168,7 +168,10 @@ unstated: the sink counts and chain lengths of runs 4 and 5, the corner at
 which ``ring_clk`` is matched to ``clk`` (slow only, so the means can differ
 by about 0.35 ns at the fast corner), and the gating of the first
 pass-through stage on ``pt_in_valid``, which puts an input pin on a clock
-gate enable. These stay open and are listed in the README.
+gate enable. The plan now gives the sink counts and chain lengths, and the
+routed means are 0.257 ns apart at slow and equal at fast (run 18). The
+matching corner and the gated pass-through stage stay open and are listed
+in the README.
 
 Rows R2 and R3 describe the clock stage as run 13 had it, which stopped on a
 clock net over the fanout limit. On run 14's netlist the tree builder hung 16
@@ -195,6 +198,11 @@ S1  Bank 6's ``B_CLK`` is over 0.40 ns at    serious   Open. The clock tree scri
     4 and 6 on one delay buffer across                 24 ps in run 19, but widened the
     700 um of wire, so the pin is likely               register skew at slow from 0.58 to
     far over 150 ps at typical.                        0.84 ns, so it is not adopted yet.
+                                                       Meanwhile the SRAM's Liberty tables take
+                                                       the slew into its clock-to-output and
+                                                       checks, its slew limits pass, and
+                                                       sign-off holds register clock pins to
+                                                       150 ps (67 ps).
 S2  A port register may sit up to 0.5 ns     moderate  No change. Sign-off times every port      Sign-off slack and port skew
     before its clock's mean, and with the              path on the routed tree with its          items
     clock's 5% derate on a 3 ns insertion              derates, and the plan's budget table is
@@ -212,7 +220,8 @@ S3  ECO 2 adds three flip-flops to eight     moderate  ECO 2 adds one flip-flop 
 S4  The plan matches the mean of             moderate  Kept as an open item. Every crossing      README, open items; the clock
     ``ring_clk`` to ``clk`` within 0.1 ns,             between the trees in a chain has a        tree script prints both means
     and routed they are 0.287 ns apart at              lockup latch, and sign-off passes hold
-    slow.                                              in shift with +0.063 ns.
+    slow (run 14).                                     in shift with +0.063 ns. Run 18 has
+                                                       0.257 ns at slow and 0 at fast.
 ==  =======================================  ========  ========================================  =============================
 
 Review of the write port turn and the read data buffers

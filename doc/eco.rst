@@ -158,11 +158,12 @@ build the revision.
 
 The unit test compares the patched RTL with the patched model advance by
 advance, as it does for the base. On the ECO 1 copy it passes 16 of 16 cases
-at 11 taps (commit 60fc953) and 90 of 90 at 11, 13 and 15 taps with 24 random
-cases each. With the 14 cases that it had before the last two were added, the
-base RTL failed all 14 against the patched model, and the patched RTL failed
-all 14 against the base model; this was not repeated with 16. The rounding test passes all 262,144
-combinations of product and shift and fails 188,416 of them on the base RTL.
+at 11 taps (commit 60fc953) and 90 of 90 at 11, 13 and 15 taps with 24
+random cases each. With the 14 cases that it had before the last two were
+added, the base RTL failed all 14 against the patched model, and the patched
+RTL failed all 14 against the base model; this was not repeated with 16. The
+rounding test passes all 262,144 combinations of product and shift and fails
+188,416 of them on the base RTL.
 
 Sizing
 ------
@@ -185,9 +186,9 @@ on that stage at synthesis, above the reserve of 2.5 ns that the
 implementation plan sets. In this synthesis ECO 2 has three flip-flops and
 about six logic cells more than ECO 1. The frozen netlist already holds the
 two flip-flops of status bit 66, so on the routed database ECO 2 adds one
-flip-flop, ``overrun_flag``. The term cone differs by 11 cells between ECO 1 and ECO 2 although
-its RTL is the same, which shows how far ABC's mapping varies from run to
-run.
+flip-flop, ``overrun_flag``. The term cone differs by 11 cells between ECO 1
+and ECO 2 although its RTL is the same, which shows how far ABC's mapping
+varies from run to run.
 
 Applying a change to the routed database
 ----------------------------------------
@@ -314,12 +315,12 @@ the start cells moved, is at most 150.
 
 The exceptions name what the patch changes on purpose, each with a comment.
 ECO 1 lists ``hold11038``, the base's hold delay cell in front of the data
-input of ``proportional_term[5]`` in run 14, which the patch leaves without a
-load and removes (on run 13's base it removed none). ECO 2 lists ``overrun_flag``, a new sink of the clk tree,
-and the tie cell of ``u_config_cdc.status_transfer[66]``, which the patch
-removes. The patch log (``build/ecoN/flow/eco/eco.log``) lists every cell
-that a patch removes, so check the exceptions against it when the start
-database is rebuilt.
+input of ``proportional_term[5]`` in run 14, which the patch leaves without
+a load and removes (on run 13's base it removed none). ECO 2 lists
+``overrun_flag``, a new sink of the clk tree, and the tie cell of
+``u_config_cdc.status_transfer[66]``, which the patch removes. The patch log
+(``build/ecoN/flow/eco/eco.log``) lists every cell that a patch removes, so
+check the exceptions against it when the start database is rebuilt.
 
 ``ECO_BASE_FLOW`` reaches the ECO 1 configuration as ``-D base=...``.
 ``make ci-eco`` runs the lock, design and bench checks of both

@@ -80,15 +80,17 @@ typical SPEF holds it, and the slow and fast files hold its capacitance
 scaled by 1.12 and 0.88, which is how the flow times maximum and minimum RC
 in its repair on the extracted routes. Each corner's Liberty model is timed
 on its own file. Sign-off extracts its own parasitics for maximum and
-minimum RC, so its figures differ slightly from timing on these files.
+minimum RC, so its figures differ from timing on these files. On the slow
+file the base's worst setup slack is +0.180 ns, against sign-off's
++0.330 ns (run 18), so the slow model is the more pessimistic.
 
 The GDS holds the cells, the SRAMs as the kit's cells, the routing and the
 filler cells, but no metal or Activ fill. It is clean under the kit's main
-and extra DRC rules. The kit's density rules fail on the block alone (run 18,
-``make density-drc``): the global minimum density of Activ, Metal1 to Metal5,
-TopMetal1 and TopMetal2, and the 25% coverage of Metal1 to Metal5 in 800 um
-windows. Your fill must therefore cover the block's area on every layer, and
-TopMetal2 is yours in any case.
+and extra DRC rules. The kit's density rules fail on the block alone (``make
+density-drc`` on run 14's GDS, which equals run 18's): the global minimum
+density of Activ, Metal1 to Metal5, TopMetal1 and TopMetal2, and the 25%
+coverage of Metal1 to Metal5 in 800 um windows. Your fill must therefore
+cover the block's area on every layer, and TopMetal2 is yours in any case.
 
 Connecting the block
 --------------------
@@ -240,15 +242,16 @@ run a TopMetal2 grid over each instance and connect it by vias to every
 TopMetal1 strap of both nets. The block routes signals on Metal1 to Metal5
 and uses TopMetal1 for its grid, and TopMetal2 above it is yours.
 
-Static IR drop is limited to 3% per rail (36 mV at the typical 1.20 V). In
-a hierarchy the drops of the levels add, so the limit is shared out. The
+Static IR drop is limited to 3% per rail (36 mV at the typical 1.20 V). In a
+hierarchy the drops of the levels add, so the limit is shared out. The
 block's share is the drop from its TopMetal1 pins to its cell rails and SRAM
 pins, with every TopMetal1 pin fed as a source at the power of the block's
-workload run. Its sign-off holds that share to 3%, and run 18 measured
-0.11% (1.3 mV) at 66.3 mW in both revisions. The drop in your TopMetal2 grid, bumps and
-package up to the block's pins adds to it. If the chip holds 3% from bump to
-cell, that leaves 2.89% for your share. If your grid reaches only some of the straps, the block's own drop
-rises above what was signed off.
+workload run. Its sign-off holds that share to 3%, and run 18 measured 0.11%
+(1.3 mV) at 66.3 mW in both revisions. The drop in your TopMetal2 grid,
+bumps and package up to the block's pins adds to it. If the chip holds 3%
+from bump to cell, that leaves 2.89% for your share. If your grid reaches
+only some of the straps, the block's own drop rises above what was signed
+off.
 
 Resets
 ------

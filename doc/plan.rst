@@ -185,7 +185,7 @@ asynchronous. In ``shift`` both are 1, and the tester drives both clock ports
 from its one 25 MHz scan clock, so the clocks are related. Setup uncertainty
 is 0.21 ns and hold uncertainty 50 ps in both modes, with 5% OCV derates.
 
-The sink counts are those of run 14's clock tree script, lockup latches
+The sink counts are those of run 18's clock tree script, lockup latches
 included.
 
 Full scan has 8 chains, balanced to within one flip-flop. Every flip-flop is
@@ -195,7 +195,7 @@ into eight horizontal bands, one for each chain, and each chain runs east
 along the upper half of its band and back west along the lower half, so that
 it ends near its scan output on the west edge, on the register nearest that
 pin. Run 14 cut eight chains of 557, which hold all 4,456 flip-flops, and
-each ends 55 to 688 um from its pin. Where
+each ends 55 to 688 um from its pin (the same in runs 17 and 18). Where
 a chain passes from one clock tree to the other it goes through a lockup
 latch (sg13g2_dllrq_1, RESET_B tied high). The 680 ``ring_clk`` flip-flops sit
 inside chains 0 and 1, each of which has two lockup latches, so every chain
@@ -272,7 +272,7 @@ Tree          Buffers  Gates  Buffer levels  Slow: skew,     Fast: skew,
 The buffer levels count every buffer between the port and a sink, the
 builder's delay buffers included. At the slow corner the SRAM clock pins see
 the edge 3.06 to 3.44 ns after the port, and the registers 2.81 to 3.38 ns.
-The slowest register clock edge is 68 ps at the typical corner, but the
+The slowest register clock edge is 67.7 ps at the typical corner, but the
 builder hung the clock pins of banks 3, 4 and 6 on one delay buffer across
 700 um of wire, and bank 6's ``B_CLK`` sees 330 ps there (403 ps at slow).
 

@@ -67,7 +67,10 @@ Clock pin slew, typical (ps)        67           67           67
 Static IR drop                      0.11%        0.11%        0.11%
 Power (mW)                          66.3         66.3         66.3
 Utilization, routed                 46.6%        46.7%        46.7%
+Hold, shift, fast / slow (ns)       +0.063 /     +0.063 /     +0.063 /
+                                    +0.153       +0.153       +0.155
 Synthesized cells                   42,343       42,413       42,416
+Standard cells routed (targets)     55,267       55,372       55,377
 ECO cells added and moved           --           106, 0       6, 0
 Coverage, lines and branches        98.5%,       98.5%,       98.5%,
                                     97.3%        97.3%        97.3%
@@ -75,7 +78,37 @@ Mutants caught, all and control     29 of 30,    29 of 30,    29 of 30,
                                     20 of 20     20 of 20     20 of 20
 ==================================  ===========  ===========  ===========
 
-Every figure equals run 17's.
+Every figure equals run 17's. The worst hold of each revision is in
+``shift`` at the fast corner, 11 fs below the ``func`` figure.
+
+The targets script, on the base and on ECO 2:
+
+::
+
+   targets: utilization 46.6% (cells and SRAMs over the core), held by check_floorplan at placement
+   targets: scan chain lengths 557 557 557 557 557 557 557 557
+   targets: 55267 standard cells, 42557 without buffers and ties
+   targets: utilization 46.7% (cells and SRAMs over the core), held by check_floorplan at placement
+   targets: scan chain lengths 557 558 557 557 557 557 557 557
+   targets: 55377 standard cells, 42657 without buffers and ties
+
+Run 18 reused run 17's placement, whose detail stage ended at
+``detail: worst slack max 0.026`` and whose stitching ended the chains 55 to
+688 um from their scan output pins (``stitch: chain 2 ends 55 um from its
+scan output pin``, ``stitch: chain 7 ends 688 um from its scan output
+pin``). The routed picture, unit map and worst paths of run 14
+(``img/routed_14.png``, ``img/units_routed_14.png``) show run 18's base,
+whose database is the same.
+
+The ``record`` item reads not applicable in a run with ``--record``. A
+second sign-off of the base without it, on run 18's build folder (``--out
+build/signoff/record_check``), compared the figures with
+``runs/signoff.csv``:
+
+::
+
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS elblag_trig: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 The ``--record`` figures equal those already in ``runs/signoff.csv``, so
 the file did not change.
@@ -177,6 +210,25 @@ ring_clk  fast    registers  1.296  1.380  1.439  0.143  0.148, 1.398
    clock_tree: fast   registers     50.8  u_config_cdc.config_active[95]$_DFF_PN0_/CLK
    clock_tree: fast   SRAM pins    270.0  u_capture_buffer.g_bank[6].u_sram.u_macro/B_CLK
 
+On ECO 2 the script gave arrivals within 2 ps of the base's and these
+lines:
+
+::
+
+   clock_tree: clk       slow   registers    3779   2.807   3.052   3.385   0.578
+   clock_tree: clk       fast   registers    3779   1.273   1.382   1.546   0.273
+   clock_tree: ring_clk  slow   registers     682   3.138   3.308   3.378   0.240
+   clock_tree: ring_clk  fast   registers     682   1.296   1.380   1.439   0.143
+   clock_tree: typ    SRAM pins    333.3  u_capture_buffer.g_bank[6].u_sram.u_macro/B_CLK
+
+The structure of the base's trees, with the sink counts, lockup latches
+included:
+
+::
+
+   clock_tree: clk: 1357 buffers and 33 clock gates, 3802 sinks at 18 to 26 buffer levels, largest fanout 8 on clknet_2_3_0_u_raw_bus_pipe.stage1_clk
+   clock_tree: ring_clk: 202 buffers and 2 clock gates, 682 sinks at 15 to 19 buffer levels, largest fanout 8 on clock_split_0_1_clk
+
 The registers' 67.7 ps at the typical corner is sign-off's clock pin slew
 figure (67.3 ps). The SRAM clock pins are not in that figure. The tree
 builder hung the clock pins of banks 3, 4 and 6 on one delay buffer
@@ -186,6 +238,29 @@ typical corner, bank 3's ``A_CLK`` 181 ps and bank 8's ``B_CLK`` 165 ps. The
 SRAM's Liberty takes these slews into its clock-to-output and checks, and
 sign-off's Liberty slew limits pass. Run 19 tries a clock buffer for each
 SRAM.
+
+Timing on the hand-off views
+----------------------------
+
+These figures were timed by short OpenSTA sessions on run 18's databases
+and views, which are not kept in the project:
+
+- ECO 1's stage with ``eco/stage_slack.tcl`` on the views' slow SPEF
+  instead of the finish stage's nominal one: ``FIGURE stage_slack_ns
+  2.686`` on the base, 0.442 on ECO 1 and 0.444 on ECO 2, against 2.701,
+  0.573 and 0.574 on the nominal extraction (runs 14 and 15). On the same
+  file the worst setup slack of the whole base is ``FIGURE setup_slack_ns
+  0.180``, against sign-off's +0.330 ns on its own maximum RC.
+- The capture buffer read, multicycle of 2, at the slow corner with the
+  functional SDC: +3.907 ns on the slow SPEF, +4.212 ns on the nominal one.
+- The registers that the views' SDC takes for the mean clock arrival, at
+  the slow and fast corners without derates: the ``clk`` register
+  (``g_bank[7].u_sram.write_enable``) at 3.094 and 1.377 ns against means of
+  3.051 and 1.382 ns, and the ``ring_clk`` register
+  (``u_ring_regs.cfg_threshold[12]``) at 3.307 and 1.383 ns against 3.308
+  and 1.380 ns.
+- The largest output pin capacitance of the models: 5.2 fF at slow, 4.6 fF
+  at typical and 4.1 fF at fast, on ``trig_index[17]``.
 
 Density rules
 -------------

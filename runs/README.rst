@@ -35,10 +35,10 @@ Run                            Commit   Stage    WNS (ns)  TNS (ns)  Hold    Ove
 
 Run 1 gives the cells of synthesis alone, without the SRAMs. The ECO 1
 patch was sized before the netlist froze by synthesis alone, in
-`eco1-sizing.rst <eco1-sizing.rst>`_, which is not a run of the flow and has
-no row. Run 2 stopped in
-the power grid. The checks of the flow are recorded in
-`05_flow_checks.rst <05_flow_checks.rst>`_.
+the record `ECO 1 sizing <eco1-sizing.rst>`_, which is not a run of the flow
+and has no row. Run 2 stopped in the power grid. The checks of the flow are
+recorded in `Run 5: the flow checks on the placed design
+<05_flow_checks.rst>`_.
 
 From run 6 on the clocks are propagated and hold is repaired, so Hold is a
 result: the worst hold slack of any corner and mode. Run 6 is timed on
@@ -65,7 +65,7 @@ stages route only the changed nets.
 Run 16 is ``make signoff`` on a fresh clone of 8d9d9cf with a copy of the
 build folder of runs 14 and 15, in which no stage was out of date; it is
 release 1.0, and its row gives ECO 2's sign-off again.
-Run 17 is ``make signoff`` on a fresh clone of 5108792, the commit of tag
+Run 17 is ``make signoff`` on a fresh clone of 5108792, then the commit of tag
 ``v1.0``, with an empty build folder. It rebuilt the base and both ECO
 revisions with databases equal to those of runs 14 and 15; its row gives
 ECO 2's sign-off and the overflow of the base's global routing.

@@ -13,54 +13,55 @@ neighbouring digitizer's 128-bit raw sample bus through two pipeline stages.
 Configuration and status sit on a daisy-chained register ring.
 
 The block is one flat level, `elblag_trig`, in IHP SG13G2 at 140 MHz, hardened
-once and placed twice on the ASIC. Two ECO revisions are applied to its
-routed database: `elblag_trig_eco1` rounds the carrier loop filter's terms to
-nearest, and `elblag_trig_eco2` adds the sticky `STATUS.OVERRUN` flag. The
-base and `elblag_trig_eco2` are delivered.
+once and placed twice on the ASIC. Two ECOs follow in order, each on the
+routed database before it. `elblag_trig_eco1` rounds the carrier loop
+filter's terms to nearest, and `elblag_trig_eco2` adds the sticky
+`STATUS.OVERRUN` flag on top. The base and `elblag_trig_eco2` are
+delivered.
 
 <img src="runs/img/routed_14.png" alt="Routed layout of the base, run 14" width="600">
 
 ## Targets and results
 
-Every figure below is from run 18 (`runs/18_release.rst`), `make signoff`
-on the stage inputs of commit 1b524eb, unless the last column names another
-run. Run 18's databases are those of runs 14 and 15 byte for byte: run 17
-rebuilt them from an empty build folder, and run 18 ran the repair stages
-again with equal results.
+Every figure below is from run 18, `make signoff` on the stage inputs of
+commit 1b524eb, unless the last column names another run. Run 18's databases
+are those of runs 14 and 15 byte for byte. Run 17 rebuilt them from an empty
+build folder on commit 5108792, and run 18 ran the changed repair stages
+again on a copy of that folder, with equal results.
 
-| Target | Specification | Base, `elblag_trig` | ECO revision, `elblag_trig_eco2` | Run |
+| Target | Bar and its source | Base, `elblag_trig` | ECO revision, `elblag_trig_eco2` | Run |
 |---|---|---|---|---|
-| Main clock setup, slow corner, OCV | 7.142 ns (140 MHz), WNS >= 0 | +0.330 ns | +0.329 ns | 18 |
-| Placed timing before the tree | WNS no worse than -0.36 ns | +0.026 ns | as the base | 17 (5108792), whose placement run 18 reused |
-| Hold, every mode and corner | >= 0 | +0.063 ns (fast) | +0.063 ns (fast) | 18 |
-| Port skew | 0.5 ns in func, 1.2 ns in shift | 0.143 ns | 0.142 ns | 18 |
-| Register clock pin slew, typical | 150 ps | 68 ps | 68 ps | 18 |
-| SRAM clock pin slew, typical | no limit in the specification | 330 ps (bank 6 `B_CLK`) | 333 ps | 18 |
-| `clk` skew and mean insertion delay, registers | no limit; a few hundred ps as the aim | 0.578 ns, 3.051 ns at slow; 0.273 ns, 1.382 ns at fast | 0.578 ns, 3.052 ns at slow; 0.273 ns, 1.382 ns at fast | 18 |
-| `ring_clk` skew and mean insertion delay | no limit | 0.241 ns, 3.308 ns at slow; 0.143 ns, 1.380 ns at fast | 0.240 ns, 3.308 ns at slow; 0.143 ns, 1.380 ns at fast | 18 |
-| Carrier loop stage slack for ECO 1 | >= 2.5 ns in the base | 2.701 ns (routed, nominal extraction, slow, OCV) | 0.574 ns after the rounding | 18 |
-| ECO cells added and moved | at most 150 for each ECO | -- | ECO 1: 106 added, 0 moved; ECO 2: 6 added, 0 moved | 18 |
-| Scan | 8 chains, balanced within one flip-flop | 8 chains of 557 | 7 of 557 and one of 558 | 18 |
-| Throughput | 1000 samples per kcycle | 1000 | 1000 | 18 (bench) |
-| Carrier loop, new phase | within 9 cycles | 7 cycles | 7 cycles | trigger path specification |
-| Timing loop, new interval | within 12 cycles | 8 cycles | 8 cycles | trigger path specification |
-| Cells | about 32,000 | 42,343 after synthesis; 55,267 routed, 42,557 without buffers and ties | 42,416 after synthesis; 55,377 routed, 42,657 without | 18 |
-| Utilization | 45% | 46.6% routed (45.8% by the plan's formula at freeze) | 46.7% routed | 18, 11 (0b47caa) |
-| Outline | 2:1, long edges north and south | 2,952 x 1,476 um | the same | 18 |
-| Static IR drop | at most 3% per rail | 0.11% at 66.3 mW | 0.11% at 66.3 mW | 18 |
-| DRC, LVS | clean | clean; extra rules clean | clean; extra rules clean | 18; extra rules 15 (50d4f26) and 17 (5108792) |
-| Coverage | 90% of lines and branches | 98.5% lines, 97.3% branches | 98.5% lines, 97.3% branches | 18 |
-| Mutants | 85% caught, 70% in control | 29 of 30, 20 of 20 in control | 29 of 30, 20 of 20 in control | 18 |
+| Main clock setup, slow corner, OCV | 7.142 ns (140 MHz), WNS >= 0 (specification) | +0.330 ns | +0.329 ns | 18 |
+| Placed timing before the tree | WNS no worse than -0.36 ns (plan) | +0.026 ns | as the base | 14 (4632563), 17 (5108792) |
+| Hold, every mode and corner | >= 0 (specification) | +0.063 ns (fast, shift) | +0.063 ns (fast, shift) | 18 |
+| Port skew | 0.5 ns in func, 1.2 ns in shift (sign-off) | 0.143 ns | 0.142 ns | 18 |
+| Register clock pin slew, typical | 150 ps (sign-off) | 67 ps | 67 ps | 18 |
+| SRAM clock pin slew, typical | none set | 330 ps (bank 6 `B_CLK`) | 333 ps | 18 |
+| `clk` skew and mean insertion delay, registers | a few hundred ps of skew as the aim (plan) | 0.578 ns, 3.051 ns at slow; 0.273 ns, 1.382 ns at fast | 0.578 ns, 3.052 ns at slow; 0.273 ns, 1.382 ns at fast | 18 |
+| `ring_clk` skew and mean insertion delay | none set | 0.241 ns, 3.308 ns at slow; 0.143 ns, 1.380 ns at fast | 0.240 ns, 3.308 ns at slow; 0.143 ns, 1.380 ns at fast | 18 |
+| Carrier loop stage slack for ECO 1, slow, OCV | >= 2.5 ns in the base (plan) | 2.701 ns on the nominal extraction, 2.686 ns on the views' slow parasitics | 0.574 ns and 0.444 ns after the rounding | 14 and 15 (nominal), 18 (views) |
+| ECO cells added and moved | at most 150 for each ECO (specification) | -- | ECO 1: 106 added, 0 moved; ECO 2: 6 added, 0 moved | 18 |
+| Scan | 8 balanced chains (specification) | 8 chains of 557 | 7 of 557 and one of 558 | 18 |
+| Throughput | 1000 samples per kcycle (sign-off goal) | 1000 | 1000 | 18 (bench) |
+| Carrier loop, new phase | within 9 cycles (specification) | 7 cycles | 7 cycles | by design (trigger path specification, Advance and latency), matched by the trigger path unit test |
+| Timing loop, new interval | within 12 cycles (specification) | 8 cycles | 8 cycles | by design (trigger path specification, Advance and latency), matched by the trigger path unit test |
+| Cells | about 32,000, an estimate (specification) | 42,343 after synthesis; 55,267 routed, 42,557 without buffers and ties | 42,416 after synthesis; 55,377 routed, 42,657 without | 18 |
+| Utilization | 45% (specification) | 46.6% routed (45.8% by the plan's formula at freeze) | 46.7% routed | 18, 11 (0b47caa) |
+| Outline | 2:1, long edges north and south (specification) | 2,952 x 1,476 um | the same | 18 |
+| Static IR drop | at most 3% per rail (specification) | 0.11% at 66.3 mW | 0.11% at 66.3 mW | 18 |
+| DRC, LVS | clean (specification) | clean; extra rules clean | clean; extra rules clean | 18; extra rules 15 (50d4f26) and 17 (5108792) |
+| Coverage | 90% of lines and branches (sign-off) | 98.5% lines, 97.3% branches | 98.5% lines, 97.3% branches | 18 |
+| Mutants | 85% caught, 70% in control (sign-off) | 29 of 30, 20 of 20 in control | 29 of 30, 20 of 20 in control | 18 |
 
 ## Status
 
 The base, `elblag_trig`, ECO 1, `elblag_trig_eco1`, and ECO 2,
-`elblag_trig_eco2`, are signed off: in run 18 the sign-off command gave
+`elblag_trig_eco2`, are signed off. In run 18 the sign-off command gave
 SIGNOFF PASS on all three configurations from one `make signoff`, with
 `--record` and the `lock` item judged, and every project check passed on
-each revision. `signoff/pending` is empty. Release 1.0 is tag `v1.0`, the
-commit that records run 18; the stage inputs are those of commit 1b524eb,
-and the later commits change only records and documents.
+each revision. `signoff/pending` is empty. Release 1.0 is tag `v1.0`. Its
+stage inputs are those of commit 1b524eb, and the commits after 1b524eb
+change only records and documents.
 
 The RTL was frozen at commit 1d0747b and has changed once since, in commit
 a922d75, for run 13's setup miss on the write gates (runs table, RTL freeze).
@@ -81,11 +82,13 @@ Open items:
   of about 32,000, and the locked die area keeps it. The buffers and ties of
   the routed base are counted by cause in run 14's record.
 - The GDS has no metal or Activ fill, and the kit's density rules, which
-  sign-off leaves out, fail on the block alone (`make density-drc`, run 18).
+  sign-off leaves out, fail on the block alone (`make density-drc` on run
+  14's GDS, which equals run 18's, recorded with run 18).
   The chip's fill must cover the block, as the integration notes say.
 - The slow and fast SPEF files and Liberty models carry the flow's scaled
   capacitance of the nominal extraction (x1.12 and x0.88), not sign-off's
-  own maximum and minimum RC.
+  own maximum and minimum RC. On the slow file the worst setup slack is
+  +0.180 ns, against sign-off's +0.330 ns (run 18).
 - `ring_clk` is matched to `clk` on placement estimates at the slow corner.
   Routed, its mean is 0.257 ns later than `clk`'s at slow and equal to it at
   fast (run 18). Scan shift passes hold at sign-off.
@@ -99,7 +102,8 @@ Open items:
   A clock buffer for each SRAM beside its pins (run 19, a trial on the
   base) took every SRAM clock edge under 40 ps and gave SIGNOFF PASS with
   +0.363 ns of setup, but spread the `clk` registers to 0.839 ns at slow
-  against 0.578 ns, so it is not in release 1.0.
+  against 0.578 ns and left the ECO 1 stage 2.314 ns of slack, under the
+  plan's 2.5 ns, so it is not in release 1.0.
 - The detail stage names the SRAM read data buffers and their nets from one
   base name, so 375 nets share their buffer's name until the finish stage
   renames them.
@@ -135,18 +139,10 @@ the timing gate before detailed routing.
 | `make unit-map` | A picture of the placed cells coloured by unit (`UNIT_MAP_STAGE=final` for the routed design) |
 | `make buffer-causes` | Buffers and ties by cause (`CAUSES_STAGE=final` and so on) |
 | `make extra-drc`, `make density-drc` | The kit's DRC deck with its extra rules, or with its density rules, on the routed GDS; `eco1-` and `eco2-` prefixes run them on each ECO revision. Not part of `make signoff` |
-| `make strict-antenna` | The kit's antenna deck with a stricter diode rule, on the routed GDS, judged by `scripts/strict_antenna.py`; `make eco1-strict-antenna` and `make eco2-strict-antenna` on each ECO revision. Not part of `make signoff` |
+| `make strict-antenna` | The kit's antenna deck with a stricter diode rule, in which a gate's metal counts as unprotected until a diffusion joins its net on that layer or below, on the routed GDS, judged by `scripts/strict_antenna.py`; `make eco1-strict-antenna` and `make eco2-strict-antenna` on each ECO revision. Not part of `make signoff` |
 
 Every stage writes a checkpoint under `build/flow/STAGE/` and is redone when
 the content of its inputs changes. `build/` may be a link to a cache folder.
-
-`make strict-antenna` writes a stricter copy of the kit's KLayout antenna deck
-to `build/strict_antenna/`, runs it on the routed GDS, and fails on any marker
-or on a report that is missing or lacks one of the deck's rule categories. In
-that copy the metal and via area of a gate's net counts against the limits
-for a gate without a diode (Ant.b, Ant.d) until a diffusion joins the net on
-that layer or below, so a gate whose driver is joined only on a higher metal,
-as can happen at the SRAM pins, is not taken as protected on the lower metals.
 
 ## Documents
 
