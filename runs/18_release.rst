@@ -285,9 +285,11 @@ the chip. The integration notes leave the fill to the chip.
 CI
 --
 
-``.ci/run`` on a fresh clone of commit 1b524eb with an empty HOME, beside
-runs 18 and 19 on the same machine, printed ``ci: 6 passed, 0 failed`` after
-27 minutes.
+``.ci/run`` on a fresh clone with an empty HOME printed ``ci: 6 passed, 0
+failed`` on commit 1b524eb after 27 minutes, beside runs 18 and 19 on the
+same machine, and on commit 3c9ceb8, the first that records run 18, after
+26 minutes, beside run 19. Both are over the 20 minutes that CI aims at,
+with the machine shared.
 
 Stage times
 -----------
