@@ -197,7 +197,8 @@ S1  Bank 6's ``B_CLK`` is over 0.40 ns at    serious   Open. The clock tree scri
     builder hung the clock pins of banks 3,            A clock buffer for each SRAM took it to
     4 and 6 on one delay buffer across                 24 ps in run 19, but widened the
     700 um of wire, so the pin is likely               register skew at slow from 0.58 to
-    far over 150 ps at typical.                        0.84 ns, so it is not adopted yet.
+    far over 150 ps at typical.                        0.84 ns and ECO 1 on it missed setup,
+                                                       so it is not adopted.
                                                        Meanwhile the SRAM's Liberty tables take
                                                        the slew into its clock-to-output and
                                                        checks, its slew limits pass, and

@@ -68,7 +68,8 @@ Run 19 is ``make signoff`` in a clone with this change on top of the stage
 inputs of commit 1b524eb, on a copy of run 17's build folder, so it ran
 every stage from the clock tree on. The change was never committed, so
 the row of run 19 in the runs table names the commit it was applied to. The
-base gave SIGNOFF PASS. The change is not in the flow of release 1.0.
+base gave SIGNOFF PASS and ECO 1 on it did not. The change is not in the
+flow of release 1.0.
 
 Results
 -------
@@ -115,8 +116,34 @@ stage that ECO 1 lands on fell to 2.314 ns (``integral_term``), under the
    FIGURE integral_term_slack_ns 2.314
    FIGURE stage_slack_ns 2.314
 
-Why the builder's balance came out wider with the buffers was not
-traced. Until it is, the
+ECO 1 then ran on run 19's base. Its patch and repair added 111 cells,
+and the stage came out at -0.243 ns, where run 15 had +0.573 ns on run 14's
+base:
+
+::
+
+   eco: placed 96 new cells with 55588 cells locked, at most 19.3 um from their targets
+   eco: repair added 15 cells, 139 start cells on new nets kept
+   FIGURE proportional_term_slack_ns 0.491
+   FIGURE integral_term_slack_ns -0.243
+   FIGURE stage_slack_ns -0.243
+
+Its sign-off failed on that stage and on the frozen table, whose exception
+names the hold delay cell of run 14's base that the patch removes:
+
+::
+
+   FAIL  slack        38 of 39 items passed, 275 s
+           fail setup/func/slow_1p08V_125C: -0.10365 ns (at least 0), u_config_cdc.config_active[92]$_DFF_PN0_/Q to u_trigger_path.u_carrier.integral_term[13]$_DFF_PN0_/D; 2 of 9573 endpoints miss, by 0.11 ns in all
+   FAIL  frozen       5 of 7 items passed, 340 s
+           fail placement: 1 changes: hold11070 (removed)
+           fail listed: 1 frozen.except names that match no change: hold11038
+   SIGNOFF FAIL elblag_trig_eco1 (not signed off): 28 passed; failed: frozen, slack; not applicable: rebuilt, levels, faults, record
+
+With the frozen tree and SRAM placement, the ECO cannot win that back, so
+the base of run 19 could not take ECO 1. Why the builder's balance came out
+wider with the buffers, and why the stage lost 0.39 ns in the base, was
+not traced. Until it is, the
 change stays out of the flow, and the SRAM clock edges stay an open item in
 the README.
 
@@ -128,8 +155,8 @@ The routed design of run 19:
 What was not run
 ----------------
 
-- Run 19's ECO stages and their sign-off were still running when this
-  record was written, and no ECO figure of run 19 is given.
+- Run 19 was stopped after ECO 1's sign-off, so ECO 2 was not applied to
+  it.
 - DRC with the extra rules, the density rules and the strict antenna deck
   were not run on run 19's GDS.
 - On the base the project's scan shift, four-state, clock tree and targets

@@ -102,8 +102,8 @@ Open items:
   A clock buffer for each SRAM beside its pins (run 19, a trial on the
   base) took every SRAM clock edge under 40 ps and gave SIGNOFF PASS with
   +0.363 ns of setup, but spread the `clk` registers to 0.839 ns at slow
-  against 0.578 ns and left the ECO 1 stage 2.314 ns of slack, under the
-  plan's 2.5 ns, so it is not in release 1.0.
+  against 0.578 ns and left the ECO 1 stage 2.314 ns of slack in the base,
+  so ECO 1 on it failed setup by 0.104 ns. It is not in release 1.0.
 - The detail stage names the SRAM read data buffers and their nets from one
   base name, so 375 nets share their buffer's name until the finish stage
   renames them.
