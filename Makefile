@@ -7,6 +7,11 @@ DESIGN := elblag_trig
 FLOW_DIR := build/flow
 export FLOW_DIR
 
+# The design's own settings: outline, SRAM rows, regions and pins
+FLOW_CONFIG ?= elblag_trig
+DESIGN_SETTINGS := flow/designs/$(FLOW_CONFIG).tcl
+export FLOW_CONFIG
+
 YOSYS := yosys
 OPENROAD := openroad -no_init -no_splash -threads 8 -exit
 SIGNOFF := signoff
@@ -14,7 +19,7 @@ SIGNOFF := signoff
 # RTL in the order that design.json gives, else every file in rtl/
 RTL_FILES := $(if $(wildcard design.json),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'),$(sort $(wildcard rtl/*.sv)))
 
-FLOW_COMMON := flow/settings.tcl flow/load.tcl constraints/func.sdc
+FLOW_COMMON := flow/settings.tcl $(DESIGN_SETTINGS) flow/load.tcl constraints/func.sdc
 SYNTH_V := $(FLOW_DIR)/synth/$(DESIGN).synth.v
 stage_odb = $(FLOW_DIR)/$(1)/$(DESIGN).odb
 
@@ -50,7 +55,7 @@ $(FLOW_DIR)/rtl_files.txt: FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # Synthesis
-$(FLOW_DIR)/synth/inputs.sha: $(FLOW_DIR)/rtl_files.txt $(RTL_FILES) flow/synth.tcl flow/synth.abc flow/settings.tcl flow/settings/synth.tcl FORCE
+$(FLOW_DIR)/synth/inputs.sha: $(FLOW_DIR)/rtl_files.txt $(RTL_FILES) flow/synth.tcl flow/synth.abc flow/settings.tcl $(DESIGN_SETTINGS) flow/settings/synth.tcl FORCE
 	$(stamp)
 
 $(SYNTH_V): $(FLOW_DIR)/synth/inputs.sha
@@ -78,7 +83,7 @@ $(call stage_odb,grid): $(FLOW_DIR)/grid/inputs.sha
 	$(call run_stage,grid,$(OPENROAD) flow/grid.tcl)
 
 # Global placement and scan chains
-$(FLOW_DIR)/place/inputs.sha: $(call stage_odb,grid) flow/place.tcl flow/fences.tcl flow/stitch.tcl flow/settings/place.tcl flow/settings/scan.tcl $(FLOW_COMMON) FORCE
+$(FLOW_DIR)/place/inputs.sha: $(call stage_odb,grid) flow/place.tcl flow/fences.tcl flow/ties.tcl flow/stitch.tcl flow/settings/place.tcl flow/settings/scan.tcl $(FLOW_COMMON) FORCE
 	$(stamp)
 
 $(call stage_odb,place): $(FLOW_DIR)/place/inputs.sha

@@ -83,7 +83,7 @@ set_false_path -hold -from [get_ports ring_rst_n]
 # SRAM read data
 # The capture buffer takes B_DOUT two cycles after the read and never reads
 # one bank in two consecutive cycles, so the data holds for the whole window.
-set sram_read_clocks [get_pins -of_objects [get_cells -filter "ref_name == RM_IHPSG13_2P_256x32_c2_bm_bist" *] -filter "lib_pin_name == B_CLK"]
+set sram_read_clocks [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_2P_*_bm_bist" *] -filter "lib_pin_name == B_CLK"]
 set_multicycle_path 2 -setup -from $sram_read_clocks
 set_multicycle_path 1 -hold -from $sram_read_clocks
 

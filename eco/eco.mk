@@ -119,7 +119,7 @@ build/$(1)/design.json: build/$(1)/src/.applied design.json eco/design_json.py
 $(1)_rtl := $$(patsubst rtl/%,build/$(1)/src/rtl/%,$$(RTL_FILES))
 $$($(1)_rtl): build/$(1)/src/.applied ;
 
-build/$(1)/flow/synth/inputs.sha: build/$(1)/flow/rtl_files.txt $$($(1)_rtl) flow/synth.tcl flow/synth.abc flow/settings.tcl flow/settings/synth.tcl FORCE
+build/$(1)/flow/synth/inputs.sha: build/$(1)/flow/rtl_files.txt $$($(1)_rtl) flow/synth.tcl flow/synth.abc flow/settings.tcl $(DESIGN_SETTINGS) flow/settings/synth.tcl FORCE
 	$$(stamp)
 
 build/$(1)/flow/synth/$(DESIGN).synth.v: build/$(1)/flow/synth/inputs.sha

@@ -175,6 +175,40 @@ foreach port {clk ring_clk} {
 global_connect
 detailed_placement -max_displacement $max_displacement
 
+# Drive both clock pins of each SRAM from a buffer of its own, beside the
+# pins on the side of the logic, for the buffer plan. Left to the tree
+# builder, the base's SRAM clock pins shared one delay buffer across 700 um
+# of wire, with 330 ps edges at the typical corner (run 18).
+if {$sram_clock_plan eq "buffer"} {
+  set buffered 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $sram_master} continue
+    set iterms [lmap pin $sram_clock_pins {$inst findITerm $pin}]
+    set net [[lindex $iterms 0] getNet]
+    if {![regexp {g_bank\\?\[(\d+)\\?\]} [$inst getName] -> bank]} {
+      error "cts: cannot read the bank of [$inst getName]"
+    }
+    set buffer [split_sinks $sram_clock_buffer sram_clock_$bank $iterms [list A $net] X]
+    set xs {}
+    set ys {}
+    foreach iterm $iterms {
+      lassign [$iterm getAvgXY] found x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set box [$inst getBBox]
+    set offset [expr {round($sram_clock_buffer_offset * $dbu)}]
+    set x [expr {round([tcl::mathop::+ {*}$xs] / [llength $xs])}]
+    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    set y [expr {2 * $y < [$box yMin] + [$box yMax] ? [$box yMin] - $offset : [$box yMax] + $offset}]
+    $buffer setLocation $x [expr {round($y)}]
+    incr buffered
+  }
+  puts "cts: $buffered SRAM clock buffers"
+  global_connect
+  detailed_placement -max_displacement $max_displacement
+}
+
 # Build the trees. The flags repeat the limits on purpose: the tree builder
 # takes no defaults from the kit.
 set tree_options [list \

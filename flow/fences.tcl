@@ -20,12 +20,13 @@ proc sram_rows {} {
     dict set rows [$box yMin] [$box yMax]
     lappend macros $inst
   }
-  if {[dict size $rows] != 4} {
-    error "fences: found [dict size $rows] SRAM rows, expected 4"
+  if {[dict size $rows] != [llength $::sram_rows]} {
+    error "fences: found [dict size $rows] SRAM rows, expected [llength $::sram_rows]"
   }
   set row_bottoms [lsort -integer [dict keys $rows]]
+  lassign $::band_rows below above
   return [dict create x_lo $x_lo x_hi $x_hi core $core macros $macros \
-    upper_top [dict get $rows [lindex $row_bottoms 2]] north_bottom [lindex $row_bottoms 3]]
+    upper_top [dict get $rows [lindex $row_bottoms $below]] north_bottom [lindex $row_bottoms $above]]
 }
 
 # The fence of a register bit that fence_bits names ("free" for band A),

@@ -52,8 +52,8 @@ foreach inst [$block getInsts] {
   }
   dict set banks $bank $inst
 }
-if {[dict size $banks] != 12} {
-  error "floorplan: found [dict size $banks] SRAMs of $sram_master, expected 12"
+if {[dict size $banks] != $sram_count} {
+  error "floorplan: found [dict size $banks] SRAMs of $sram_master, expected $sram_count"
 }
 set master [[dict get $banks 0] getMaster]
 set sram_width [expr {double([$master getWidth]) / $dbu}]
@@ -123,26 +123,26 @@ proc place_side {edge y0 names} {
   return $y
 }
 
-# West edge: IQ input with the main clock and reset at mid-height, the ring
-# ports above and the scan ports below
+# West edge: IQ input with the main clock and reset at pin_middle_y, the
+# ring ports above and the scan ports below
 set west_main [concat \
   [lrange [ports_in_order s_iq_tdata*] 0 15] [list s_iq_tvalid clk rst_n] \
   [lrange [ports_in_order s_iq_tdata*] 16 31]]
 set west_ring [ports_in_order ring_clk ring_rst_n ring_in_valid ring_in_data* ring_out_valid ring_out_data*]
 set west_scan [ports_in_order scan_out* scan_in* scan_mode scan_en]
 set gap [expr {$pin_group_gap * $pin_side_pitch}]
-set middle [snap [expr {$die_height / 2}] $track_y_pitch]
+set middle [snap $pin_middle_y $track_y_pitch]
 set y [expr {$middle - [lsearch $west_main clk] * $pin_side_pitch}]
 place_side west [expr {$y - $gap - [llength $west_scan] * $pin_side_pitch}] $west_scan
 set y [place_side west $y $west_main]
 place_side west [expr {$y - $pin_side_pitch + $gap}] $west_ring
 
-# East edge: capture stream and trigger at mid-height
+# East edge: capture stream and trigger around pin_middle_y
 set east [ports_in_order m_cap_tready m_cap_tvalid m_cap_tuser m_cap_tlast m_cap_tdata* trig_pulse trig_index*]
 place_side east [expr {$middle - [llength $east] / 2 * $pin_side_pitch}] $east
 
 # South and north edges: the raw bus, each output bit above its input bit
-set x [snap [expr {$core_x0 + $pin_bus_x0}] $track_x_pitch]
+set x [snap $pin_bus_x $track_x_pitch]
 foreach input [ports_in_order pt_in_valid pt_in_data*] output [ports_in_order pt_out_valid pt_out_data*] {
   place_pin -pin_name $input -layer $pin_bus_layer -location [list $x 0] -pin_size {0.2 0.8} -force_to_die_boundary
   place_pin -pin_name $output -layer $pin_bus_layer -location [list $x $die_height] -pin_size {0.2 0.8} -force_to_die_boundary

@@ -22,6 +22,13 @@ file mkdir $out/place
 write_db $out/place/global.odb
 remove_fences
 
+# Share the constant drivers between nearby loads, where the design's
+# settings ask for it
+if {$tie_share_distance > 0} {
+  source flow/ties.tcl
+  share_ties $tie_share_distance $max_fanout
+}
+
 # Stitch the scan chains by location
 source flow/stitch.tcl
 global_connect

@@ -1,6 +1,5 @@
 # Flow settings shared by every stage
 
-set design elblag_trig
 set threads 8
 
 # Kit views
@@ -10,7 +9,12 @@ set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set tech_lef $platform/lef/sg13g2_tech.lef
 set cell_lef $platform/lef/sg13g2_stdcell.lef
 
-set sram_master RM_IHPSG13_2P_256x32_c2_bm_bist
+# Design, its SRAM, outline, rows and regions. FLOW_CONFIG names the
+# design's own settings, which every stage reads.
+if {![info exists ::env(FLOW_CONFIG)]} {
+  error "settings: FLOW_CONFIG is not set"
+}
+source flow/designs/$::env(FLOW_CONFIG).tcl
 set sram_lef $pdk/sg13g2_sram/lef/$sram_master.lef
 
 set slow_libs [list \

@@ -68,9 +68,9 @@ if {$placed < 42.0 || $placed > 48.0} {
   fail [format "utilization %.1f%% as placed is not about 45%%" $placed]
 }
 
-# SRAMs: twelve, in four rows of three, each pin edge facing a logic band
-if {[llength $macros] != 12} {
-  fail "[llength $macros] SRAMs, expected 12"
+# SRAMs: the design's count, in its rows, each pin edge facing a logic band
+if {[llength $macros] != $sram_count} {
+  fail "[llength $macros] SRAMs, expected $sram_count"
 }
 set band_depth 100.0
 set rows {}
@@ -102,12 +102,15 @@ foreach inst $macros {
     }
   }
 }
-if {[dict size $rows] != 4} {
-  fail "SRAMs stand in [dict size $rows] rows, expected 4"
+if {[dict size $rows] != [llength $sram_rows]} {
+  fail "SRAMs stand in [dict size $rows] rows, expected [llength $sram_rows]"
 }
-dict for {y members} $rows {
-  if {[llength $members] != 3} {
-    fail [format "SRAM row at y %.2f holds %d macros" [um $y] [llength $members]]
+set row_sizes [lmap row $sram_rows {llength [lindex $row 3]}]
+foreach y [lsort -integer [dict keys $rows]] size $row_sizes {
+  if {$y eq {}} break
+  set members [dict get $rows $y]
+  if {[llength $members] != $size} {
+    fail [format "SRAM row at y %.2f holds %d macros, expected %d" [um $y] [llength $members] $size]
   }
 }
 
@@ -210,7 +213,8 @@ foreach bterm [$block getBTerms] {
   dict set pin_x $name $x
 }
 
-# Pins: the main group at mid-height, ring ports above it and scan ports below
+# Pins: the main group at the design's pin height, ring ports above it and
+# scan ports below
 proc span {positions pattern} {
   set values {}
   dict for {name value} $positions {
@@ -223,7 +227,7 @@ proc span {positions pattern} {
   }
   return [list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
 }
-set middle [expr {([$die yMin] + [$die yMax]) / 2}]
+set middle [expr {round($pin_middle_y * $dbu)}]
 foreach group {{s_iq_* clk rst_n} {m_cap_* trig_*}} {
   set low {}
   set high {}
@@ -234,7 +238,7 @@ foreach group {{s_iq_* clk rst_n} {m_cap_* trig_*}} {
   }
   set centre [expr {([tcl::mathfunc::min {*}$low] + [tcl::mathfunc::max {*}$high]) / 2}]
   if {abs($centre - $middle) > 50 * $dbu} {
-    fail [format "pins %s are centred %.1f um off mid-height" $group [um [expr {$centre - $middle}]]]
+    fail [format "pins %s are centred %.1f um off y %.1f um" $group [um [expr {$centre - $middle}]] $pin_middle_y]
   }
 }
 lassign [span $pin_y s_iq_*] main_low main_high
@@ -248,10 +252,11 @@ if {$scan_high eq "" || $scan_high > $main_low} {
 }
 foreach pattern {pt_in_* pt_out_*} {
   lassign [span $pin_x $pattern] low high
-  set low [expr {[um [expr {$low - [$core xMin]}]]}]
-  set high [expr {[um [expr {$high - [$core xMin]}]]}]
-  if {$low < 180.0 || $high > 450.0} {
-    fail [format "%s pins span x %.1f to %.1f um of the core, expected about 190 to 440" $pattern $low $high]
+  set low [um $low]
+  set high [um $high]
+  if {$low < $pin_bus_x - 10.0 || $high > $pin_bus_x + 260.0} {
+    fail [format "%s pins span x %.1f to %.1f um, expected about %.1f to %.1f" $pattern $low $high \
+      $pin_bus_x [expr {$pin_bus_x + 250.0}]]
   }
 }
 

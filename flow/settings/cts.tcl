@@ -17,12 +17,12 @@ set ring_balance_cell sg13g2_dlygate4sd1_1
 set ring_balance_tolerance 0.1
 set ring_balance_limit 20
 
-# SRAM input hold: "early" clocks the macros from their own tree, hung on the
-# clock root after the register tree is built, so that their clock edge comes
-# before the registers that launch their inputs. "delay" leaves them in the
-# register tree and lets hold repair put delay cells on their inputs.
-set sram_clock_plan delay
+# SRAM clock pins
 set sram_clock_pins {A_CLK B_CLK}
+
+# The buffer plan's cell, and its distance from the macro's pin edge
+set sram_clock_buffer sg13g2_buf_4
+set sram_clock_buffer_offset 15.0
 
 # Repair after the tree at both corners
 set cts_setup_margin 0.05

@@ -14,7 +14,6 @@ set grt_max_buffer_percent 20
 # Antennas
 set antenna_diode sg13g2_antennanp
 set antenna_iterations 5
-set antenna_ratio_margin 20
 set antenna_rounds 3
 
 # Filler cells only: the kit's decap cells break Metal1 spacing (M1.b)
