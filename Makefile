@@ -17,7 +17,8 @@ OPENROAD := openroad -no_init -no_splash -threads 8 -exit
 SIGNOFF := signoff
 
 # RTL in the order that design.json gives, else every file in rtl/
-RTL_FILES := $(if $(wildcard design.json),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'),$(sort $(wildcard rtl/*.sv)))
+BASE_RTL_FILES := $(if $(wildcard design.json),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'),$(sort $(wildcard rtl/*.sv)))
+RTL_FILES := $(BASE_RTL_FILES)
 
 FLOW_COMMON := flow/settings.tcl $(DESIGN_SETTINGS) flow/load.tcl constraints/func.sdc
 SYNTH_V := $(FLOW_DIR)/synth/$(DESIGN).synth.v
@@ -96,7 +97,7 @@ $(FLOW_DIR)/detail/inputs.sha: $(call stage_odb,place) flow/detail.tcl flow/sett
 $(call stage_odb,detail): $(FLOW_DIR)/detail/inputs.sha
 	$(call run_stage,detail,$(OPENROAD) flow/detail.tcl)
 
-.PHONY: cts route finish views signoff extra-drc density-drc
+.PHONY: cts global-route route finish views signoff released-signoff extra-drc density-drc
 
 cts: $(call stage_odb,cts)
 
@@ -109,6 +110,7 @@ $(call stage_odb,cts): $(FLOW_DIR)/cts/inputs.sha
 	$(call run_stage,cts_shift,$(OPENROAD) flow/cts_shift.tcl)
 
 route: $(call stage_odb,postroute)
+global-route: $(call stage_odb,global_route)
 
 # Global routing, antennas and fill
 $(FLOW_DIR)/global_route/inputs.sha: $(call stage_odb,cts) flow/global_route.tcl flow/settings/route.tcl flow/settings/place.tcl $(FLOW_COMMON) FORCE
@@ -172,13 +174,27 @@ $(VIEWS_DIR)/views.done: $(VIEWS_DIR)/inputs.sha
 	@touch $@
 
 # The project's own sign-off checks, as make targets that fail on a miss
-SIGNOFF_CHECKS := checks test-checks test-check-views
+SIGNOFF_CHECKS := checks test-checks test-clock-tree-bound test-check-views
 
-# Sign-off of the base and both ECO revisions, built from the checkout: the
-# command's verdict on each, with its figures recorded, then the project's
-# checks of each revision and of the hand-off views of both. A failure of any
-# fails the target.
-signoff: $(FINAL_GDS) views
+# Sign-off of release 1.1: the released chain (the base and both ECO
+# revisions) and the derivative, built side by side from the checkout, each
+# on its own pinned threads, then the views check of the derivative against
+# the base. A failure of either fails the target.
+signoff:
+	@mkdir -p build
+	@status=0; \
+	( $(MAKE) --no-print-directory released-signoff 2>&1 | sed -u 's/^/[released] /' ) & released=$$!; \
+	( $(MAKE) --no-print-directory b6-signoff 2>&1 | sed -u 's/^/[b6] /' ) & derivative=$$!; \
+	wait $$released || { echo "signoff: the released chain failed"; status=1; }; \
+	wait $$derivative || { echo "signoff: the derivative failed"; status=1; }; \
+	echo "signoff: running make check-views on the derivative against the base"; \
+	$(MAKE) --no-print-directory check-views VIEWS=$(B6_VIEWS_DIR) VIEWS_OTHER=$(VIEWS_DIR) || status=1; \
+	exit $$status
+
+# Sign-off of the base and both ECO revisions: the command's verdict on
+# each, with its figures recorded, then the project's checks of each revision
+# and of the hand-off views of both
+released-signoff: $(FINAL_GDS) views
 	@status=0; \
 	$(SIGNOFF) run signoff/$(DESIGN).toml --record --out build/signoff/$(DESIGN) || status=1; \
 	for check in $(SIGNOFF_CHECKS); do \
@@ -262,7 +278,7 @@ test-check-floorplan: $(call stage_odb,place)
 ci-flow: check-flow check-floorplan test-check-floorplan early
 
 early: $(call stage_odb,place)
-	$(SIGNOFF) run signoff/$(DESIGN).toml --early $(call stage_odb,place)
+	$(SIGNOFF) run signoff/$(FLOW_CONFIG).toml --early $(call stage_odb,place) --out build/signoff/$(FLOW_CONFIG)_early
 
 clean:
 	rm -rf $(FLOW_DIR)
@@ -271,14 +287,26 @@ clean:
 include scripts/checks.mk
 include eco/eco.mk
 include tests/trigger_path/Makefile
+include b6/b6.mk
+include b6/flow.mk
+include tests/b6/b6_tests.mk
 
 # Continuous integration, the README's test command
 CI_CHECKS_ODB := $(call stage_odb,detail)
 
-.PHONY: ci ci-signoff ci-checks formal
+.PHONY: ci ci-released ci-signoff ci-checks formal
 
-ci: ci-signoff trigger-path-test formal ci-flow ci-checks ci-eco
-	@echo "ci: 6 passed, 0 failed"
+# The released chain and the derivative run side by side, each in its own
+# build folders
+ci:
+	@status=0; \
+	( $(MAKE) --no-print-directory ci-b6 2>&1 | sed -u 's/^/[b6] /' ) & derivative=$$!; \
+	$(MAKE) --no-print-directory ci-released || status=1; \
+	wait $$derivative || { echo "ci: the derivative failed"; status=1; }; \
+	[ $$status -eq 0 ] && echo "ci: 7 passed, 0 failed"; \
+	exit $$status
+
+ci-released: ci-signoff trigger-path-test formal ci-flow ci-checks ci-eco
 
 ci-signoff:
 	$(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage --out build/signoff/ci

@@ -116,7 +116,7 @@ build/$(1)/design.json: build/$(1)/src/.applied design.json eco/design_json.py
 # Synthesis of the patched RTL with the flow's own script. It follows the
 # content of the copy's RTL alone, so that an edit of a document or a test
 # does not synthesize and route the revision again.
-$(1)_rtl := $$(patsubst rtl/%,build/$(1)/src/rtl/%,$$(RTL_FILES))
+$(1)_rtl := $$(patsubst rtl/%,build/$(1)/src/rtl/%,$$(BASE_RTL_FILES))
 $$($(1)_rtl): build/$(1)/src/.applied ;
 
 build/$(1)/flow/synth/inputs.sha: build/$(1)/flow/rtl_files.txt $$($(1)_rtl) flow/synth.tcl flow/synth.abc flow/settings.tcl $(DESIGN_SETTINGS) flow/settings/synth.tcl FORCE

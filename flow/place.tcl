@@ -26,7 +26,7 @@ remove_fences
 # settings ask for it
 if {$tie_share_distance > 0} {
   source flow/ties.tcl
-  share_ties $tie_share_distance $max_fanout
+  share_ties $tie_share_distance $max_fanout $tie_share_macro_fanout
 }
 
 # Stitch the scan chains by location

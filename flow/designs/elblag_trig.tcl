@@ -96,6 +96,13 @@ set max_displacement {500 200}
 # Constant drivers: one for each pin, as the floorplan's repair spreads them
 set tie_share_distance 0
 
+# Clock tree: upper levels buffered every 150 um. At 200 um and more, the
+# builder hung up to 32 leaf clusters of a compact gated net on one buffer.
+# A clock gate gets a copy in each region where it clocks at least 8
+# registers.
+set cts_buffer_distance 150
+set clock_gate_copy_sinks 8
+
 # SRAM clocks and input hold: "early" clocks the macros from their own tree,
 # hung on the clock root after the register tree is built, so that their
 # clock edge comes before the registers that launch their inputs. "delay"

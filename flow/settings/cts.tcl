@@ -2,11 +2,9 @@
 
 # Tree shape within the Liberty's fanout limit of 8, which sign-off applies
 # to clock nets too. Leaves take at most 8 registers, and the upper levels are
-# buffered every 150 um. At 200 um and more, the builder hung up to 32 leaf
-# clusters of a compact gated net on one buffer.
+# buffered at the design's cts_buffer_distance.
 set cts_cluster_size 8
 set cts_cluster_diameter 60
-set cts_buffer_distance 150
 set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_root_buffer sg13g2_buf_16
 set cts_split_buffer sg13g2_buf_8
@@ -37,5 +35,4 @@ set shift_crossing_hold_margin 0.25
 
 # Clock gates and clock sinks for the region split ahead of the tree
 set clock_gate_master sg13g2_slgcp*
-set clock_gate_copy_sinks 8
 set clock_sink_masters {^sg13g2_(sdf|df|dll)}
