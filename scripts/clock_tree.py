@@ -14,7 +14,7 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 NAME = "clock_tree"
 CORNERS = ["slow", "typ", "fast"]
 CLOCKS = ["clk", "ring_clk"]
-SRAM_CLOCK_PINS = 24
+CLOCK_PIN_SLEW_TYP = 0.150
 DEADLINE_SECONDS = 290
 
 
@@ -47,8 +47,8 @@ def run_corner(corner, args, out, deadline, results):
 
 
 def parse(corner, lines):
-    figures = {"arrivals": {}, "slews": {}, "structure": {}, "unclocked": [], "count": None, "parasitics": None,
-               "done": False}
+    figures = {"arrivals": {}, "slews": {}, "edges": [], "structure": {}, "unclocked": [], "count": None,
+               "parasitics": None, "done": False}
     for line in lines:
         if line.startswith("[ERROR") or line.startswith("Error"):
             fail(f"{corner}: {line}")
@@ -59,6 +59,8 @@ def parse(corner, lines):
             figures["arrivals"][(fields[2], fields[3])] = (int(fields[4]), *map(float, fields[5:8]))
         elif re.fullmatch(r"clock_tree: slew (register|sram) \S+ [\d.]+", line):
             figures["slews"][fields[2]] = (fields[3], float(fields[4]))
+        elif re.fullmatch(r"clock_tree: edge \S+ [\d.]+", line):
+            figures["edges"].append((fields[2], float(fields[3])))
         elif re.fullmatch(r"clock_tree: structure \S+( \d+){7} \S*", line):
             figures["structure"][fields[2]] = list(map(int, fields[3:10])) + fields[10:11]
         elif re.fullmatch(r"clock_tree: unclocked count \d+", line):
@@ -85,6 +87,9 @@ def main():
     parser.add_argument("--spef-slow", help="parasitics for the slow corner")
     parser.add_argument("--spef-typ", help="parasitics for the typical corner")
     parser.add_argument("--spef-fast", help="parasitics for the fast corner")
+    parser.add_argument("--sram-clock-pins", type=int, default=24, help="SRAM clock pins expected on clk")
+    parser.add_argument("--pending", help="list of open items, for --open-key")
+    parser.add_argument("--open-key", help="row of the list that holds clock pin edges over the bound open")
     parser.add_argument("--out", default="build/checks/clock_tree", help="work folder")
     args = parser.parse_args()
     deadline = time.monotonic() + DEADLINE_SECONDS
@@ -137,17 +142,23 @@ def main():
             if not rows or rows[0][0] != "registers":
                 failures.append(f"no clocked register on {clock} at the {corner} corner")
         sram_pins = figures[CORNERS[0]]["arrivals"].get((clock, "sram"), (0,))[0]
-        if clock == "clk" and sram_pins != SRAM_CLOCK_PINS:
-            failures.append(f"{sram_pins} SRAM clock pins on clk, expected {SRAM_CLOCK_PINS}")
+        if clock == "clk" and sram_pins != args.sram_clock_pins:
+            failures.append(f"{sram_pins} SRAM clock pins on clk, expected {args.sram_clock_pins}")
     say("the specification sets no skew or insertion delay for either tree, so these figures are not held to a limit")
 
-    # Print the slowest clock edge at the registers and at the SRAM clock pins
+    # Print the slowest clock edge at the registers and at the SRAM clock pins,
+    # and hold every clock pin to the bound at the typical corner
     say("slowest clock pin edge, rise or fall (ps)")
     for corner in CORNERS:
         for label, group in [("registers", "register"), ("SRAM pins", "sram")]:
             name, slew = figures[corner]["slews"][group]
             say(f"{corner:<6} {label:<10} {slew * 1000:>7.1f}  {name}")
-    say("sign-off holds clock pin slew at the typical corner, so these figures are not held to a limit here")
+    edges = []
+    for name, slew in figures["typ"]["edges"]:
+        if slew > CLOCK_PIN_SLEW_TYP:
+            edges.append(f"clock pin {name} has a {slew * 1000:.1f} ps edge at the typical corner, "
+                         f"over {CLOCK_PIN_SLEW_TYP * 1000:.0f} ps")
+    say(f"{len(figures['typ']['edges'])} clock pins over {CLOCK_PIN_SLEW_TYP * 1000:.0f} ps at the typical corner")
 
     # Report each tree's structure from the first corner's session
     for clock in CLOCKS:
@@ -170,11 +181,30 @@ def main():
         failures.append(f"{unclocked} register or SRAM clock pin{'s receive' if unclocked > 1 else ' receives'} no clock")
 
     say(f"run time {time.monotonic() - start:.0f} s")
+    if edges and not failures and open_row(args):
+        for edge in edges:
+            say(edge)
+        print(f"OPEN {NAME}: {len(edges)} clock pins over the bound, listed open as {args.open_key} in {args.pending}",
+              flush=True)
+        return
+    failures += edges
     if failures:
         for failure in failures:
             say(failure)
         fail(f"{len(failures)} failures")
-    print(f"PASS {NAME}: both trees are built and every register and SRAM clock pin is clocked", flush=True)
+    print(f"PASS {NAME}: both trees are built, every register and SRAM clock pin is clocked, and every clock pin "
+          f"edge is within {CLOCK_PIN_SLEW_TYP * 1000:.0f} ps at the typical corner", flush=True)
+
+
+def open_row(args):
+    if not args.pending or not args.open_key:
+        return False
+    with open(os.path.join(ROOT, args.pending)) as handle:
+        for line in handle:
+            fields = line.split(None, 1)
+            if len(fields) == 2 and fields[0] == args.open_key and fields[1].startswith("tool:"):
+                return True
+    fail(f"no row {args.open_key} with a 'tool:' reason in {args.pending}")
 
 
 if __name__ == "__main__":

@@ -28,6 +28,7 @@ if {$::env(CLOCK_TREE_SPEF) ne ""} {
 set arrivals {}
 set unclocked {}
 set slews [dict create register {"" 0.0} sram {"" 0.0}]
+set edges {}
 foreach pin [all_registers -clock_pins] {
   set cell [get_cells -of_objects $pin]
   set group [expr {[get_property [get_lib_cells -of_objects $cell] is_memory] ? "sram" : "register"}]
@@ -44,6 +45,12 @@ foreach pin [all_registers -clock_pins] {
   if {$slew > [lindex [dict get $slews $group] 1]} {
     dict set slews $group [list [get_full_name $pin] $slew]
   }
+  if {$slew > 0.150} {
+    lappend edges [list [get_full_name $pin] $slew]
+  }
+}
+foreach edge $edges {
+  puts [format "clock_tree: edge %s %.4f" {*}$edge]
 }
 dict for {group worst} $slews {
   puts [format "clock_tree: slew %s %s %.4f" $group {*}$worst]

@@ -56,6 +56,7 @@ def main():
     parser = argparse.ArgumentParser(description="Simulate the RTL in four states and look for unknown outputs")
     parser.add_argument("--design", default="design.json", help="design description with the RTL files")
     parser.add_argument("--patch", help="patch to apply to a copy of the RTL first")
+    parser.add_argument("--sram-master", default="RM_IHPSG13_2P_256x32_c2_bm_bist", help="SRAM macro of the design")
     parser.add_argument("--out", default="build/checks/four_state", help="work folder")
     args = parser.parse_args()
     deadline = time.monotonic() + DEADLINE_SECONDS
@@ -80,7 +81,7 @@ def main():
     cell_verilog = f"{pdk}/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog"
     sram_verilog = f"{pdk}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog"
     kit_files = [f"{cell_verilog}/sg13g2_stdcell.v", f"{cell_verilog}/sg13g2_udp.v",
-                 f"{sram_verilog}/RM_IHPSG13_2P_256x32_c2_bm_bist.v",
+                 f"{sram_verilog}/{args.sram_master}.v",
                  f"{sram_verilog}/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"]
     for path in design["files"] + kit_files + ["tests/cases/short.samples.hex", "tests/cases/short.config.hex"]:
         if not os.path.isfile(os.path.join(ROOT, path)):

@@ -96,6 +96,7 @@ def main():
     parser.add_argument("design", nargs="?", default="build/flow/final/elblag_trig.odb",
                         help="database (.odb) or netlist (.v)")
     parser.add_argument("--chains", default="build/flow/place/scan_chains.rpt", help="stitch report")
+    parser.add_argument("--sram-master", default="RM_IHPSG13_2P_256x32_c2_bm_bist", help="SRAM macro of the design")
     parser.add_argument("--out", default="build/checks/scan_shift", help="work folder")
     args = parser.parse_args()
     deadline = time.monotonic() + DEADLINE_SECONDS
@@ -117,7 +118,7 @@ def main():
     cell_verilog = f"{pdk}/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog"
     sram_verilog = f"{pdk}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog"
     kit_files = [f"{cell_verilog}/sg13g2_stdcell.v", f"{cell_verilog}/sg13g2_udp.v",
-                 f"{sram_verilog}/RM_IHPSG13_2P_256x32_c2_bm_bist.v",
+                 f"{sram_verilog}/{args.sram_master}.v",
                  f"{sram_verilog}/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"]
     for path in kit_files:
         if not os.path.isfile(path):

@@ -25,12 +25,13 @@ def main():
     parser = argparse.ArgumentParser(description="Hold the database and the flow settings to the targets that "
                                                  "sign-off does not measure")
     parser.add_argument("design", nargs="?", default="build/flow/final/elblag_trig.odb", help="database (.odb)")
+    parser.add_argument("--limits", default="signoff/elblag_trig.limits.toml", help="locked limits of the design")
     parser.add_argument("--out", default="build/checks/targets", help="work folder")
     args = parser.parse_args()
     start = time.monotonic()
 
     # Check the inputs and tools
-    for path in [args.design, "signoff/elblag_trig.limits.toml", "flow/settings/floorplan.tcl", "flow/settings/scan.tcl"]:
+    for path in [args.design, args.limits, "flow/settings/floorplan.tcl", "flow/settings/scan.tcl"]:
         if not os.path.isfile(os.path.join(ROOT, path)):
             fail(f"no file {path}")
     if not args.design.endswith(".odb"):
@@ -42,7 +43,7 @@ def main():
 
     # Run the measurements in one session
     log = os.path.join(out, "targets.log")
-    env = dict(os.environ, TARGETS_ODB=os.path.join(ROOT, args.design))
+    env = dict(os.environ, TARGETS_ODB=os.path.join(ROOT, args.design), TARGETS_LIMITS=args.limits)
     command = ["openroad", "-no_init", "-no_splash", "-threads", "1", "-exit", "scripts/targets.tcl"]
     lines = []
     with open(log, "w") as handle:

@@ -104,9 +104,9 @@ if {[llength $lengths] == $scan_chains && [tcl::mathfunc::max {*}$lengths] - [tc
 # limit, buffers and ties aside. Only that bar fails here, to avoid
 # inventing a limit of our own.
 set planned 32000
-set limits [read [open signoff/elblag_trig.limits.toml]]
+set limits [read [open $::env(TARGETS_LIMITS)]]
 if {![regexp -line {^cells\s*=\s*(\d+)\s*$} $limits -> locked]} {
-  error "no cells entry in signoff/elblag_trig.limits.toml"
+  error "no cells entry in $::env(TARGETS_LIMITS)"
 }
 set cells 0
 set buffers 0
