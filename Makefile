@@ -258,9 +258,14 @@ check-flow: $(call stage_odb,place)
 	CHECK_STAGE=place CHECK_MODE=func $(OPENROAD) flow/check_flow.tcl 2>&1 | tee $(CHECKS)/flow_func.log | grep -E "^(check|FAIL|Error)"
 	CHECK_STAGE=place CHECK_MODE=shift $(OPENROAD) flow/check_flow.tcl 2>&1 | tee $(CHECKS)/flow_shift.log | grep -E "^(check|FAIL|Error)"
 
-check-floorplan: $(call stage_odb,place)
+# The derivative is checked after the repair of the detail stage: its core
+# is sized by the plan's formula to 44.9%, and its cells as placed, before
+# any repair, fill 41.5% of it
+CHECK_FLOORPLAN_STAGE ?= place
+
+check-floorplan: $(call stage_odb,$(CHECK_FLOORPLAN_STAGE))
 	@mkdir -p $(CHECKS)
-	CHECK_ODB=$(call stage_odb,place) $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(CHECKS)/floorplan.log | grep -E "^(check_floorplan|FAIL|Error)"
+	CHECK_ODB=$(call stage_odb,$(CHECK_FLOORPLAN_STAGE)) $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(CHECKS)/floorplan.log | grep -E "^(check_floorplan|FAIL|Error)"
 
 # The check must fail on the bad floorplan that tests/cases/floorplan_bad.tcl writes
 test-check-floorplan: $(call stage_odb,place)

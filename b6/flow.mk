@@ -14,7 +14,7 @@ $(addprefix b6-,$(B6_STAGES)): b6-%: build/b6/design.json
 	$(B6_MAKE) $*
 
 b6-ci-flow: build/b6/design.json
-	$(B6_MAKE) detail check-flow check-floorplan early
+	$(B6_MAKE) CHECK_FLOORPLAN_STAGE=detail detail check-flow check-floorplan early
 
 # The derivative in CI: sign-off's lock, design and bench checks, the bench
 # checks of six banks with their mutants, the bank proofs, the unit tests,

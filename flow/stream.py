@@ -58,5 +58,9 @@ for cell in output.top_cells():
 if errors:
     sys.exit(1)
 
-output.write(out_file)  # noqa: F821
+# Write without the time of the run, so that the same database streams to the
+# same bytes
+save_options = pya.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+output.write(out_file, save_options)  # noqa: F821
 print(f"stream: wrote {out_file}, {output.cells()} cells")  # noqa: F821

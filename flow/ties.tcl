@@ -16,6 +16,9 @@ proc share_ties {distance fanout macro_fanout} {
       if {[[$inst getMaster] getName] ne $master_name} continue
       set net [[$inst findITerm $pin] getNet]
       if {$net eq "NULL"} continue
+
+      # Leave out the ties on ports, which the scan stitch replaces
+      if {[llength [$net getBTerms]]} continue
       lappend ties $inst
       foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
