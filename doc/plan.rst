@@ -275,6 +275,34 @@ the edge 3.06 to 3.44 ns after the port, and the registers 2.81 to 3.38 ns.
 The slowest register clock edge is 67.7 ps at the typical corner, but the
 builder hung the clock pins of banks 3, 4 and 6 on one delay buffer across
 700 um of wire, and bank 6's ``B_CLK`` sees 330 ps there (403 ps at slow).
+That edge, bank 3's ``A_CLK`` (181 ps) and bank 8's ``B_CLK`` (165 ps) are
+over the 150 ps that sign-off holds register clock pins to and that this
+plan applies to every clock pin (run 20). Sign-off's clock pin slew item
+leaves the SRAM clock pins out, so the miss stands in ``tb/pending`` and the
+README as a miss of release 1.0, whose tree is frozen.
+
+The tree is deep, 3.05 ns of mean insertion delay at the slow corner, 43%
+of the period, and the 5% derate acts on the whole part of it that a launch
+and a capture path do not share. Run 20's trace of the earliest and latest
+register on the tree (placement estimates, slow corner) shows where the
+delay comes from:
+
+- The clock enters on the west edge at mid-height, and the builder roots the
+  top tree at the centre of its sinks, 1,475 um east. The root is 0.54 ns
+  after the port.
+- The upper levels have a sg13g2_buf_16 every 150 um. A branch back to the
+  west strip passes five of them in a row before it divides, and reaches the
+  input filter's clock gate 2.1 ns after the port.
+- The builder balances each gate, region buffer and SRAM pin against the
+  latest with delay buffers. The base's tree has 143 of them, up to eight in
+  series. The path to bank 6's clock pins ends on such a chain, 700 um from
+  the macro.
+- A gated branch then has four to six more levels, and a net that the
+  builder left over the fanout limit gets one more from the stage's split.
+
+Routed, the registers see 18 to 26 buffer levels. The derivative's tree
+halves the levels with a buffer every 300 um and hangs each SRAM on a buffer
+of its own (section Derivative with six 512x32 SRAMs).
 
 The builder balances on its own estimate of the wires. On the global routes
 of run 13 the main clock's registers spread from 2.77 to 3.52 ns at the slow
@@ -678,3 +706,192 @@ chains, each on a chain shorter than the longest so that the chains stay
 balanced. The RTL and test changes are patches in ``eco/``, which make applies
 to a copy, and each ECO has its own sign-off configuration with the base's
 limits and a table of what is frozen.
+
+Derivative with six 512x32 SRAMs
+--------------------------------
+
+``elblag_trig_b6`` is the family's next block. It is the same trigger with
+the ECO revision's function built in (rounded loop filter terms and the
+sticky ``STATUS.OVERRUN``), and it holds the 3,072-sample buffer in six
+RM_IHPSG13_2P_512x32_c2_bm_bist macros (685.49 x 219.77 um, 0.904 mm2
+together) in place of the twelve 256x32 (1.155 mm2). It is a hardened block
+of its own, with its own floorplan, tree and sign-off configuration, at
+every target of the base.
+
+Its RTL top, synthesized netlist and sign-off netlist keep the module name
+``elblag_trig``, because the released bench instantiates that name and
+sign-off runs it on both netlists. Only the hand-off views name the macro
+``elblag_trig_b6``: the GDS top cell, the LEF macro, the Liberty cell and
+the delivered netlist.
+
+Sources
+~~~~~~~
+
+Make builds the derivative's RTL in ``build/b6/src`` from the base's sources
+with ``eco/eco1.patch``, ``eco/eco2.patch`` and ``b6/b6.patch`` applied in
+order. Only the derivative reads ``b6/``. The bench is the ECO revision's,
+unchanged, and the derivative's own checks are in ``tb/b6_checks.sv`` and
+``tb/b6_overrun_tb.sv`` (``make b6-tests``).
+
+The flow, its settings and the constraints are shared. What differs between
+the two designs stands in a settings file for each, ``flow/designs/NAME.tcl``,
+which ``FLOW_CONFIG`` names and every stage reads: the SRAM master and
+count, outline, SRAM rows, the band between them, pin places, fences and
+regions, ties, clock buffer distance and gate copies, the SRAM clock plan
+and the antenna margin. The SRAM read exception in ``constraints/func.sdc``
+matches every two-port SRAM of the kit by name, so it holds for either
+macro. The derivative runs in ``build/b6/flow`` (``make b6-place``,
+``make b6-finish`` and the other ``b6-`` targets).
+
+Memories and the read
+~~~~~~~~~~~~~~~~~~~~~
+
+Position p lives in bank p mod 6 at word p div 6, nine address bits. The
+write and read pointers count banks 0 to 5 and then step the word. The
+capture controller splits the record's start offset (pre + L) into word
+and bank with an exact divide by 6 for every value below 4,096:
+q = ((span div 2) x 683) div 2,048, and the bank is formed from the low bits
+of span - 6q. The wrapper ties the macro's inputs as the base's does
+(A_DLY and B_DLY high, the bit masks and BIST inputs constant), and each
+macro has its write port registers beside it, as in the base.
+
+The read keeps its two cycles. A read issued in cycle c is registered at the
+macros in c + 1, the macro reads at the edge that ends c + 1, and the read
+register takes B_DOUT two edges later. The read data are registered by row,
+banks 0 to 2 and banks 3 to 5, each behind its own clock gate, and a 2:1
+stage then feeds the skid buffer, so banks 0 to 2 must stand in one macro
+row and 3 to 5 in the other. At the slow corner the 512x32's clock-to-output
+is 6.56 ns, 6.89 ns with the 5% derate, which leaves 2 x 7.142 - 0.21 - 6.89
+= 7.19 ns for the wires and the multiplexer inside the multicycle path.
+
+No bank is read in two consecutive cycles. Inside a record the reads step
+through the six banks, and a stall stops the reads. A record's first read
+waits one cycle when its bank is the bank read in the cycle before. That
+wait is a guard. A record is accepted only after the previous record's last
+beat is taken and its first read follows a fill cycle, so the cycle before
+a record's first read never holds a read, and the wait does not occur in any
+bench run (the derivative's checks count no start wait, on twelve banks or
+six). ``make b6-formal`` proves the rule and the bank range on the
+derivative's copy, and each proof fails on its mutant.
+
+Floorplan
+~~~~~~~~~
+
+The standard cells of synthesis and scan insertion measure 0.616 mm2
+(0.549 mm2 at synthesis, 42,698 cells). By the base's rule:
+
+.. code-block:: text
+
+   (1.2 x 0.616 + 0.904) / 0.45 = 3.65 mm2 of core at 2:1
+   core  2,706.24 x 1,353.24 um  (5,638 sites by 358 rows)
+   die   2,746 x 1,373 um, 3.770 mm2, 13% less than the base's 4.357 mm2
+
+The die keeps the base's margins for the pins. The two macro rows stand on
+the south and north core edges, each 3 x 685.49 + 2 x 20 = 2,096.5 um long
+from x = 450 um of the core, so that the raw bus corridor west of them
+keeps the base's pin span (x = 209 to 455 um of the die). Every pin edge
+faces the one band between the rows, 853.7 um tall once the write port
+strips are taken off. The west strip is 450 um wide and the east column
+150 um. The fences of run 21 put these units in each region (coordinates in
+the die):
+
+================  ================  ================  ==========================================
+Region            x (um)            y (um)            Contents
+================  ================  ================  ==========================================
+North row         469 to 2,566      1,145 to 1,365    Banks 3 to 5, R0, pins south
+Band              469 to 2,566      241 to 1,135      Write port strips of the six banks along
+                                                      both pin edges, then from west to east the
+                                                      input and filter, timing loop, carrier
+                                                      loop, correlator and capture controller
+South row         469 to 2,566      11 to 231         Banks 0 to 2, MX, pins north
+West strip        20 to 460         11 to 1,365       Ring node and registers, configuration
+                                                      crossing, raw bus, reset synchronizers
+East column       2,576 to 2,726    11 to 1,365       Read data registers and multiplexer,
+                                                      ``m_cap`` and ``trig`` output registers
+================  ================  ================  ==========================================
+
+The configuration bits are fenced with their consumers, as in the base: the
+filter coefficients and the shift with the input region, the loop gains
+with the loops, the sync word, mask and threshold with the correlator, and
+the lengths and enable with the capture controller.
+
+The band's regions were judged at placement in run 21 against one
+alternative. The first idea sized each region from its cells at the base's
+density of 0.45. That left the east 780 um of the band empty, and the
+capture controller 790 um from the read multiplexer in the east column. The
+alternative sizes the regions at 0.29, the density at which they fill the
+band:
+
+=====================================  ==============  ==============
+Run 21, placed and on a trial route    Regions at      Regions at
+                                       0.45            0.29
+=====================================  ==============  ==============
+Worst setup slack, placed (ns)         +0.029          +0.016
+Capture controller paths in the 20     2               none
+worst
+Wire length, placed (HPWL, m)          2.56            2.67
+Wire length, trial global route (m)    3.52            3.67
+Overflow, trial global route           0               0
+Global route usage, Metal2 / Metal3    35.4% / 29.7%   38.7% / 30.2%
+=====================================  ==============  ==============
+
+Both route and meet timing. The first idea packs the loops, the correlator
+and the filter into the west 60% of the band, where the trial route's
+congestion map is red over most of it, and its capture controller paths
+cross 800 um. The regions at 0.29 spread the congestion over the whole band
+and put the capture controller beside the east column, for 4% more wire.
+The flow keeps them.
+
+Pins
+~~~~
+
+The decimator abuts the west edge and the neighbours of the base are
+reused, so the pins keep the base's places and not only its order. The
+main group is centred on the clock pin at y = 737.94 um of the west edge,
+as in the base, with the ring ports above it and the scan ports below, and
+the ``m_cap`` and ``trig`` group at the same height on the east edge. The
+raw bus keeps x = 209.28 um upwards at a 1.92 um pitch on the south and the
+north edge. The derivative's settings give these places directly
+(``pin_middle_y`` and ``pin_bus_x``), and the views check compares the
+derivative's pins with the base's.
+
+Clock tree
+~~~~~~~~~~
+
+Every clock pin, the twelve SRAM clock pins included, is held to a 150 ps
+edge at the typical corner, and the tree aims at a few hundred picoseconds
+of skew and a mean insertion delay well under the base's 3.05 ns. The
+derivative's settings change three things against the base:
+
+- The upper levels are buffered every 300 um in place of 150 um, which
+  halves the buffers in series between the port and the clock gates.
+- A clock gate gets a copy in every region where it clocks a register. On
+  the first tree a register that stood alone in a region stayed on its
+  gate's main net and hung on a leaf 1.1 mm away, with a 400 ps edge.
+- Each SRAM's two clock pins are moved to a net of their own, driven by a
+  sg13g2_buf_4 15 um off the macro's pin edge, before the tree builder runs.
+  The builder balances the buffer's input against the registers with its
+  own delay buffers, so the SRAM edge comes with the registers it talks to.
+
+Run 22 traced the first tree, built with 150 um and the base's gate copies,
+on placement estimates at the slow corner. The latest register was that
+lone configuration bit (2.99 ns), the earliest a write port register of
+bank 2 (2.53 ns). The builder put each SRAM buffer at the end of a chain of
+five to eight delay buffers, and some of its delay buffers drive a top
+branch (one before ``clkbuf_1_1_0_clk``, which feeds half the tree), so a
+delay meant for one sink also delays every register below that branch.
+That is the way in which buffers at the SRAMs can widen the register
+spread, as in run 19 on the base, whose database was not kept, so its
+cause is not shown there. With the three changes the tree of run 22 has 35
+delay buffers against the first tree's 50 and the base's 143:
+
+=====================================  ===========  ===========  ===========
+Placement estimates, slow corner       Base, run    Derivative,  Derivative,
+                                       20           first tree   run 22
+=====================================  ===========  ===========  ===========
+``clk`` registers, mean (ns)           3.21         2.71         2.17
+``clk`` registers, skew (ns)           0.412        0.455        0.388
+SRAM clock pins, mean (ns)             3.30         2.82         2.21
+Buffer levels to the sinks             18 to 26     15 to 21     8 to 14
+Slowest clock pin edge, typical (ps)   202          401          105
+=====================================  ===========  ===========  ===========
