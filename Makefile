@@ -161,16 +161,17 @@ VIEWS_DIR := build/views/$(DESIGN)
 views: $(VIEWS_DIR)/views.done
 
 # Hand-off views, one session for each corner and mode
-$(VIEWS_DIR)/inputs.sha: $(FINAL_GDS) flow/views.tcl flow/derate_model.py flow/scale_spef.py flow/settings/finish.tcl flow/settings/postroute.tcl $(FLOW_COMMON) constraints/shift.sdc FORCE
+$(VIEWS_DIR)/inputs.sha: $(FINAL_GDS) flow/views.tcl flow/derate_model.py flow/scale_spef.py flow/rename_view.py flow/settings/finish.tcl flow/settings/postroute.tcl $(FLOW_COMMON) constraints/shift.sdc FORCE
 	$(stamp)
 
+# The views name the macro after the configuration
 $(VIEWS_DIR)/views.done: $(VIEWS_DIR)/inputs.sha
-	$(call run_stage,views_slow,VIEW=slow VIEWS_DIR=$(VIEWS_DIR) $(OPENROAD) flow/views.tcl)
-	$(call run_stage,views_typ,VIEW=typ VIEWS_DIR=$(VIEWS_DIR) $(OPENROAD) flow/views.tcl)
-	$(call run_stage,views_fast,VIEW=fast VIEWS_DIR=$(VIEWS_DIR) $(OPENROAD) flow/views.tcl)
-	$(call run_stage,views_func,VIEW=func VIEWS_DIR=$(VIEWS_DIR) $(OPENROAD) flow/views.tcl)
-	$(call run_stage,views_shift,VIEW=shift VIEWS_DIR=$(VIEWS_DIR) $(OPENROAD) flow/views.tcl)
-	cp $(FINAL_GDS) $(VIEWS_DIR)/$(DESIGN).gds
+	$(call run_stage,views_slow,VIEW=slow VIEW_NAME=$(FLOW_CONFIG) VIEWS_DIR=$(VIEWS_DIR) $(OPENROAD) flow/views.tcl)
+	$(call run_stage,views_typ,VIEW=typ VIEW_NAME=$(FLOW_CONFIG) VIEWS_DIR=$(VIEWS_DIR) $(OPENROAD) flow/views.tcl)
+	$(call run_stage,views_fast,VIEW=fast VIEW_NAME=$(FLOW_CONFIG) VIEWS_DIR=$(VIEWS_DIR) $(OPENROAD) flow/views.tcl)
+	$(call run_stage,views_func,VIEW=func VIEW_NAME=$(FLOW_CONFIG) VIEWS_DIR=$(VIEWS_DIR) $(OPENROAD) flow/views.tcl)
+	$(call run_stage,views_shift,VIEW=shift VIEW_NAME=$(FLOW_CONFIG) VIEWS_DIR=$(VIEWS_DIR) $(OPENROAD) flow/views.tcl)
+	python3 flow/rename_view.py gds $(FINAL_GDS) $(VIEWS_DIR)/$(FLOW_CONFIG).gds $(DESIGN) $(FLOW_CONFIG)
 	@touch $@
 
 # The project's own sign-off checks, as make targets that fail on a miss
@@ -188,7 +189,8 @@ signoff:
 	wait $$released || { echo "signoff: the released chain failed"; status=1; }; \
 	wait $$derivative || { echo "signoff: the derivative failed"; status=1; }; \
 	echo "signoff: running make check-views on the derivative against the base"; \
-	$(MAKE) --no-print-directory check-views VIEWS=$(B6_VIEWS_DIR) VIEWS_OTHER=$(VIEWS_DIR) || status=1; \
+	$(MAKE) --no-print-directory check-views FLOW_CONFIG=elblag_trig_b6 VIEWS=$(B6_VIEWS_DIR) VIEWS_BASE=$(VIEWS_DIR) \
+	  VIEWS_ODB=$(B6_FLOW_DIR)/final/$(DESIGN).odb VIEWS_GDS=$(B6_FLOW_DIR)/final/$(DESIGN).gds || status=1; \
 	exit $$status
 
 # Sign-off of the base and both ECO revisions: the command's verdict on
@@ -206,8 +208,10 @@ released-signoff: $(FINAL_GDS) views
 	  $(MAKE) --no-print-directory $$revision-signoff || { echo "signoff: $$revision-signoff failed"; status=1; }; \
 	done; \
 	echo "signoff: running make check-views on both revisions"; \
-	$(MAKE) --no-print-directory check-views VIEWS=$(VIEWS_DIR) VIEWS_OTHER=build/views/$(DESIGN)_eco2 || status=1; \
-	$(MAKE) --no-print-directory check-views VIEWS=build/views/$(DESIGN)_eco2 VIEWS_OTHER=$(VIEWS_DIR) || status=1; \
+	$(MAKE) --no-print-directory check-views VIEWS=$(VIEWS_DIR) VIEWS_OTHER=build/views/$(DESIGN)_eco2 \
+	  VIEWS_BASE=build/views/$(DESIGN)_eco2 VIEWS_ODB=$(FLOW_DIR)/final/$(DESIGN).odb VIEWS_GDS=$(FINAL_GDS) || status=1; \
+	$(MAKE) --no-print-directory check-views VIEWS=build/views/$(DESIGN)_eco2 VIEWS_OTHER=$(VIEWS_DIR) \
+	  VIEWS_BASE=$(VIEWS_DIR) VIEWS_ODB=build/eco2/flow/final/$(DESIGN).odb VIEWS_GDS=build/eco2/flow/final/$(DESIGN).gds || status=1; \
 	exit $$status
 
 # The kit's DRC deck with its extra rules, on the routed GDS. They take about

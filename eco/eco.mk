@@ -161,15 +161,15 @@ build/$(1)/flow/stage_after/stage.rpt: build/$(1)/flow/stage_after/inputs.sha
 	@grep "^FIGURE" $$(@D)/stage_after.log
 
 # Hand-off views by the base's views script, one session for each corner and mode
-build/views/$(DESIGN)_$(1)/inputs.sha: build/$(1)/flow/final/$(DESIGN).gds flow/views.tcl flow/derate_model.py flow/scale_spef.py flow/settings/finish.tcl flow/settings/postroute.tcl $(FLOW_COMMON) constraints/shift.sdc FORCE
+build/views/$(DESIGN)_$(1)/inputs.sha: build/$(1)/flow/final/$(DESIGN).gds flow/views.tcl flow/derate_model.py flow/scale_spef.py flow/rename_view.py flow/settings/finish.tcl flow/settings/postroute.tcl $(FLOW_COMMON) constraints/shift.sdc FORCE
 	$$(stamp)
 
 build/views/$(DESIGN)_$(1)/views.done: build/views/$(DESIGN)_$(1)/inputs.sha
-	$$(call run_stage,views_slow,FLOW_DIR=build/$(1)/flow VIEW=slow VIEWS_DIR=$$(@D) $(ECO_OPENROAD) flow/views.tcl)
-	$$(call run_stage,views_typ,FLOW_DIR=build/$(1)/flow VIEW=typ VIEWS_DIR=$$(@D) $(ECO_OPENROAD) flow/views.tcl)
-	$$(call run_stage,views_fast,FLOW_DIR=build/$(1)/flow VIEW=fast VIEWS_DIR=$$(@D) $(ECO_OPENROAD) flow/views.tcl)
-	$$(call run_stage,views_func,FLOW_DIR=build/$(1)/flow VIEW=func VIEWS_DIR=$$(@D) $(ECO_OPENROAD) flow/views.tcl)
-	$$(call run_stage,views_shift,FLOW_DIR=build/$(1)/flow VIEW=shift VIEWS_DIR=$$(@D) $(ECO_OPENROAD) flow/views.tcl)
+	$$(call run_stage,views_slow,FLOW_DIR=build/$(1)/flow VIEW=slow VIEW_NAME=$(DESIGN) VIEWS_DIR=$$(@D) $(ECO_OPENROAD) flow/views.tcl)
+	$$(call run_stage,views_typ,FLOW_DIR=build/$(1)/flow VIEW=typ VIEW_NAME=$(DESIGN) VIEWS_DIR=$$(@D) $(ECO_OPENROAD) flow/views.tcl)
+	$$(call run_stage,views_fast,FLOW_DIR=build/$(1)/flow VIEW=fast VIEW_NAME=$(DESIGN) VIEWS_DIR=$$(@D) $(ECO_OPENROAD) flow/views.tcl)
+	$$(call run_stage,views_func,FLOW_DIR=build/$(1)/flow VIEW=func VIEW_NAME=$(DESIGN) VIEWS_DIR=$$(@D) $(ECO_OPENROAD) flow/views.tcl)
+	$$(call run_stage,views_shift,FLOW_DIR=build/$(1)/flow VIEW=shift VIEW_NAME=$(DESIGN) VIEWS_DIR=$$(@D) $(ECO_OPENROAD) flow/views.tcl)
 	cp build/$(1)/flow/final/$(DESIGN).gds $$(@D)/$(DESIGN).gds
 	@touch $$@
 

@@ -37,7 +37,7 @@ def read_model(path):
     """Arcs of the model: a list of dicts with the line of their values."""
     with open(path) as handle:
         lines = handle.read().split("\n")
-    stack, arcs, units = [], [], {}
+    stack, arcs, units, places = [], [], {}, {}
     pin, timing, table = None, None, None
     for number, line in enumerate(lines):
         text = line.strip()
@@ -48,13 +48,15 @@ def read_model(path):
         complex_ = re.fullmatch(r"(\w+)\s*\((.*)\)\s*;", text)
         if group:
             kind, name = group.groups()
+            if kind in {"pin", "bus"} and stack and stack[-1] == "cell":
+                places.setdefault("first_pin", number)
             stack.append(kind)
             if kind == "pin":
                 pin = {"name": name, "direction": None, "capacitance": None}
             elif kind == "timing":
                 if pin is None:
                     stop(f"line {number + 1}: timing group outside a pin")
-                timing = {"pin": pin, "related": None, "type": None}
+                timing = {"pin": pin, "related": None, "type": None, "start": number, "end": None}
             elif kind in TABLE_EDGES:
                 if timing is None:
                     stop(f"line {number + 1}: table outside a timing group")
@@ -69,6 +71,7 @@ def read_model(path):
             if kind == "pin":
                 pin = None
             elif kind == "timing":
+                timing["end"] = number
                 timing = None
             elif kind in TABLE_EDGES and table is not None:
                 if table["values"] is None:
@@ -128,7 +131,9 @@ def read_model(path):
             stop(f"{timing['pin']['name']}: clock-to-output arc without a matching load index")
         if timing["type"] == "rising_edge" and timing["pin"]["capacitance"] is None:
             stop(f"{timing['pin']['name']}: output without a capacitance")
-    return lines, arcs
+    if "first_pin" not in places:
+        stop("no cell with pins in the model")
+    return lines, arcs, places
 
 
 def output_loads(arc):
@@ -148,7 +153,7 @@ def unescaped(name):
 def plan(arguments):
     """List the arcs to time and the outside loads of each output, and copy
     the output nets' parasitics into a SPEF of their own."""
-    _, arcs = read_model(arguments.model)
+    _, arcs, _ = read_model(arguments.model)
     ports = {}
     with open(arguments.plan, "w") as handle:
         for arc in arcs:
@@ -231,10 +236,11 @@ def read_figures(path):
                 label, port, clock, check, edge, value = found.groups()
                 figures[(label, "input", port, clock, check, edge)] = float(value)
                 continue
-            found = re.fullmatch(r"(derated|plain) output \{(\S+)\} (\S+) (rise|fall) ([\d.]+) ([-\d.]+)\n?", line)
+            found = re.fullmatch(r"(derated|plain) (output|early) \{(\S+)\} (\S+) (rise|fall) ([\d.]+) ([-\d.]+)\n?",
+                                 line)
             if found:
-                label, port, clock, edge, load, value = found.groups()
-                figures[(label, "output", port, clock, edge, round(float(load), 6))] = float(value)
+                label, kind, port, clock, edge, load, value = found.groups()
+                figures[(label, kind, port, clock, edge, round(float(load), 6))] = float(value)
                 continue
             stop(f"{path} line {number}: unparsed line: {line.strip()[:80]}")
     return figures
@@ -261,20 +267,58 @@ def read_figures(path):
 # index. An index below the pin's own capacitance is no physical load, and is
 # extrapolated along the line through the two smallest loads timed.
 #
+# The earliest output change, with the early derates, is a second
+# clock-to-output arc on each output, with the same transition tables and
+# its own delay tables. OpenSTA gives the second of two arcs of one kind
+# between the same pins the first one's tables, so the second one belongs to
+# a mode, which every timer keeps enabled unless a mode is set. A timer then
+# takes the larger of the two arcs for setup and the smaller for hold.
+#
 # Transition tables, pin capacitances and the clock tree path arcs stay as the
 # tool wrote them. Derates scale delays and not slews, and the clock tree path
 # arcs give the nominal insertion delay that a chip's clock tree balances to.
+EARLY_MODE = ("output_change", "earliest")
+
+
+def output_values(arc, figures, kind):
+    """Derated clock-to-output table of one output at the indices of the tool's."""
+    timing = arc["timing"]
+    port, clock, edge = timing["pin"]["name"], timing["related"], arc["edge"]
+    own = timing["pin"]["capacitance"]
+    loads = output_loads(arc)
+    timed = []
+    for load in loads:
+        value = figures.get(("derated", kind, port, clock, edge, load))
+        if value is None:
+            stop(f"{port} clock-to-output {edge}: {kind} not timed at {load} pF outside")
+        timed.append(value)
+    values = []
+    for total in arc["index"]:
+        if total >= own:
+            values.append(lookup(loads, timed, total - own))
+        else:
+            values.append(timed[0] + (timed[1] - timed[0]) * (total - own) / loads[1])
+    return values
+
+
+def with_values(line, values):
+    text = ",".join(f"{value:.5f}" for value in values)
+    return re.sub(r'values\s*\(\s*"[^"]*"\s*\)', f'values("{text}")', line, count=1)
+
+
 def apply(arguments):
-    """Write the model with the derated figures in place of the tool's."""
-    lines, arcs = read_model(arguments.model)
+    """Write the model with the derated figures in place of the tool's, and
+    the earliest arcs beside the latest."""
+    lines, arcs, places = read_model(arguments.model)
     figures = read_figures(arguments.figures)
     spec_loads = {}
     for key in figures:
         if key[0] == "plain" and key[1] == "output":
             spec_loads[key[2]] = key[5]
-    worst = {"setup": 0.0, "hold": 0.0, "output": 0.0}
+    worst = {"setup": 0.0, "hold": 0.0, "output": 0.0, "early": 0.0}
     agreement = {"input": 0.0, "output": 0.0}
     count = 0
+    early = {}
     for arc in arcs:
         timing = arc["timing"]
         port, clock, edge = timing["pin"]["name"], timing["related"], arc["edge"]
@@ -295,19 +339,13 @@ def apply(arguments):
             values = [derated]
         else:
             own = timing["pin"]["capacitance"]
-            loads = output_loads(arc)
-            timed = []
-            for load in loads:
-                value = figures.get(("derated", "output", port, clock, edge, load))
-                if value is None:
-                    stop(f"{port} clock-to-output {edge}: not timed at {load} pF outside")
-                timed.append(value)
-            values = []
-            for total in arc["index"]:
-                if total >= own:
-                    values.append(lookup(loads, timed, total - own))
-                else:
-                    values.append(timed[0] + (timed[1] - timed[0]) * (total - own) / loads[1])
+            values = output_values(arc, figures, "output")
+            earliest = output_values(arc, figures, "early")
+            for total, late, low in zip(arc["index"], values, earliest):
+                if total >= own and low > late:
+                    stop(f"{port} clock-to-output {edge}: the earliest change {low:.5f} ns comes after the latest "
+                         f"{late:.5f} ns at {total} pF")
+            early[arc["line"]] = earliest
             if port not in spec_loads:
                 stop(f"{port}: not timed without derates")
             plain = figures.get(("plain", "output", port, clock, edge, spec_loads[port]))
@@ -319,27 +357,53 @@ def apply(arguments):
             if miss > OUTPUT_AGREEMENT_NS:
                 stop(f"{port} clock-to-output {edge}: timed {plain:.5f} ns without derates at "
                      f"{spec_loads[port]} pF, the tool's table gives {tool:.5f} ns")
-            worst["output"] = max(worst["output"], lookup(arc["index"], values, spec_loads[port] + own) - tool)
-        line = lines[arc["line"]]
-        text = ",".join(f"{value:.5f}" for value in values)
-        lines[arc["line"]] = re.sub(r'values\s*\(\s*"[^"]*"\s*\)', f'values("{text}")', line, count=1)
+            latest = lookup(arc["index"], values, spec_loads[port] + own)
+            worst["output"] = max(worst["output"], latest - tool)
+            worst["early"] = max(worst["early"], latest - lookup(arc["index"], earliest, spec_loads[port] + own))
+        lines[arc["line"]] = with_values(lines[arc["line"]], values)
         count += 1
+
+    # Copy each clock-to-output timing group with the earliest delays, into
+    # the mode of the earliest arcs, after the group itself
+    after = {}
+    groups = {id(arc["timing"]): arc["timing"] for arc in arcs if arc["line"] in early}
+    for timing in groups.values():
+        copy = []
+        for number in range(timing["start"], timing["end"] + 1):
+            copy.append(with_values(lines[number], early[number]) if number in early else lines[number])
+        indent = re.match(r"\s*", lines[timing["start"] + 1]).group(0)
+        copy.insert(1, f'{indent}mode ({EARLY_MODE[0]}, "{EARLY_MODE[1]}");')
+        after[timing["end"]] = copy
+    cell_indent = re.match(r"\s*", lines[places["first_pin"]]).group(0)
+    before = {places["first_pin"]: [f"{cell_indent}mode_definition ({EARLY_MODE[0]}) {{",
+                                    f"{cell_indent}  mode_value ({EARLY_MODE[1]}) {{",
+                                    f"{cell_indent}  }}",
+                                    f"{cell_indent}}}"]}
 
     # Say in the library what its arcs hold
     for number, line in enumerate(lines):
         if re.match(r"\s*comment\s*:", line):
             lines[number] = re.sub(r":.*", ': "Setup, hold and clock-to-output arcs carry the OCV derates of the '
-                                             'block functional constraints";', line)
+                                             'block functional constraints. Each output has a second clock-to-output '
+                                             f'arc, in mode {EARLY_MODE[0]} {EARLY_MODE[1]}, for its earliest '
+                                             'change";', line)
             break
     else:
         stop("no comment attribute in the model")
     with open(arguments.output, "w") as handle:
-        handle.write("\n".join(lines))
+        written = []
+        for number, line in enumerate(lines):
+            written += before.get(number, [])
+            written.append(line)
+            written += after.get(number, [])
+        handle.write("\n".join(written))
     say(f"without derates the timed arcs agree with the tool's within {agreement['input'] * 1000:.1f} ps on "
         f"inputs and {agreement['output'] * 1000:.1f} ps on outputs")
     say(f"{arguments.output}: {count} arcs derated, setup up to {worst['setup'] * 1000:.0f} ps, hold up to "
         f"{worst['hold'] * 1000:.0f} ps, clock-to-output up to {worst['output'] * 1000:.0f} ps later at the "
         f"constraints' loads")
+    say(f"{arguments.output}: {len(groups)} earliest clock-to-output arcs, up to {worst['early'] * 1000:.0f} ps "
+        f"before the latest at the constraints' loads")
 
 
 def main():

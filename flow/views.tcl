@@ -11,6 +11,20 @@ set view $::env(VIEW)
 set ::clock_tree_built 1
 file mkdir $views
 
+# Name of the macro in the views, the configuration's name. A derivative
+# renames it there alone, and its netlists and databases keep the module
+# name of the design.
+set view_name $::env(VIEW_NAME)
+
+# Put the view name in place of the design's in a view that the tools wrote
+# with the design's
+proc rename_view {kind path} {
+  global design view_name
+  if {$view_name ne $design} {
+    exec python3 flow/rename_view.py $kind $path $path $design $view_name >@ stdout 2>@ stderr
+  }
+}
+
 # Read the final database and one corner's Liberty
 read_db $out/final/$design.odb
 set corner [expr {$view in {func shift} ? "typ" : $view}]
@@ -22,16 +36,18 @@ foreach lib [dict get $view_libs $corner] {
 # the views_typ session comes first, so that each port delay refers to the
 # register nearest the mean clock arrival with the wires of the tree.
 if {$view in {func shift}} {
-  read_spef $views/${design}_typ.spef
+  read_spef $views/${view_name}_typ.spef
   read_sdc [set sdc_$view]
-  write_sdc -no_timestamp $views/${design}_$view.sdc
-  puts "views: wrote ${design}_$view.sdc"
+  write_sdc -no_timestamp $views/${view_name}_$view.sdc
+  rename_view sdc $views/${view_name}_$view.sdc
+  puts "views: wrote ${view_name}_$view.sdc"
 }
 
 # Abstract, netlist and pin order, once
 if {$view eq "func"} {
-  write_abstract_lef -bloat_occupied_layers $views/$design.lef
-  puts "views: wrote $design.lef"
+  write_abstract_lef -bloat_occupied_layers $views/$view_name.lef
+  rename_view lef $views/$view_name.lef
+  puts "views: wrote $view_name.lef"
 
   set physical {}
   foreach pattern $physical_cells {
@@ -39,10 +55,12 @@ if {$view eq "func"} {
       lappend physical [get_name $cell]
     }
   }
-  write_verilog -remove_cells [lsort -unique $physical] $views/$design.v
-  puts "views: wrote $design.v"
+  write_verilog -remove_cells [lsort -unique $physical] $views/$view_name.v
+  rename_view verilog $views/$view_name.v
+  puts "views: wrote $view_name.v"
 
-  # List every pin with its edge, its place along the edge and its layer
+  # List every pin with its edge, its place along the edge from the die's
+  # corner and its layer
   set block [ord::get_db_block]
   set dbu [expr {double([$block getDbUnitsPerMicron])}]
   set die [$block getDieArea]
@@ -51,8 +69,8 @@ if {$view eq "func"} {
     foreach pin [$bterm getBPins] {
       foreach box [$pin getBoxes] {
         set layer [[$box getTechLayer] getName]
-        set x [expr {([$box xMin] + [$box xMax]) / 2 / $dbu}]
-        set y [expr {([$box yMin] + [$box yMax]) / 2 / $dbu}]
+        set x [expr {(([$box xMin] + [$box xMax]) / 2 - [$die xMin]) / $dbu}]
+        set y [expr {(([$box yMin] + [$box yMax]) / 2 - [$die yMin]) / $dbu}]
         if {[$box xMin] <= [$die xMin]} {
           set edge west
           set offset $y
@@ -73,8 +91,8 @@ if {$view eq "func"} {
       }
     }
   }
-  set file [open $views/$design.pins w]
-  puts $file [format "# %s pins, die %.2f x %.2f um" $design [expr {[$die dx] / $dbu}] [expr {[$die dy] / $dbu}]]
+  set file [open $views/$view_name.pins w]
+  puts $file [format "# %s pins, die %.2f x %.2f um" $view_name [expr {[$die dx] / $dbu}] [expr {[$die dy] / $dbu}]]
   puts $file "# West and east pins count from the south edge, south and north pins and"
   puts $file "# the supply straps on the face count from the west edge."
   puts $file [format "%-6s %5s %-20s %-9s %-10s %10s" edge order pin direction layer offset_um]
@@ -87,7 +105,7 @@ if {$view eq "func"} {
     }
   }
   close $file
-  puts "views: wrote $design.pins, [llength $rows] pin shapes"
+  puts "views: wrote $view_name.pins, [llength $rows] pin shapes"
 }
 
 # Parasitics and timing model of one corner, from the functional constraints
@@ -128,7 +146,7 @@ if {$view in {slow typ fast}} {
   # minimum RC, as the repair on the extracted routes times them.
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $rcx_rules
-  set spef $views/${design}_$corner.spef
+  set spef $views/${view_name}_$corner.spef
   if {$corner eq "typ"} {
     write_spef $spef
   } else {
@@ -136,20 +154,21 @@ if {$view in {slow typ fast}} {
     set factor [dict get [list slow $post_max_cap_scale fast $post_min_cap_scale] $corner]
     exec python3 flow/scale_spef.py $work/nominal_$corner.spef $spef $factor >@ stdout 2>@ stderr
   }
+  rename_view spef $spef
   read_spef $spef
-  puts "views: wrote ${design}_$corner.spef"
+  puts "views: wrote ${view_name}_$corner.spef"
 
   # Write the tool's model before any timing with the parasitics. It times
   # the outputs without their loads, and OpenSTA keeps each net's reduced
   # parasitics from the first timing until its SPEF is read again.
-  set tool_lib $work/${design}_$corner.tool.lib
-  write_timing_model -library_name ${design}_$corner -cell_name $design $tool_lib
+  set tool_lib $work/${view_name}_$corner.tool.lib
+  write_timing_model -library_name ${view_name}_$corner -cell_name $view_name $tool_lib
 
   # List the model's arcs and copy the output nets' parasitics, which are
   # read again after each change of load
   set plan $work/arcs_$corner.txt
   set outputs_spef $work/outputs_$corner.spef
-  exec python3 flow/derate_model.py plan $tool_lib $views/${design}_$corner.spef $plan $outputs_spef \
+  exec python3 flow/derate_model.py plan $tool_lib $views/${view_name}_$corner.spef $plan $outputs_spef \
     >@ stdout 2>@ stderr
   set inputs {}
   set outputs {}
@@ -215,8 +234,8 @@ if {$view in {slow typ fast}} {
     puts "views: timed [llength $inputs] setup and hold arcs, $label, in [expr {[clock seconds] - $start}] s"
   }
 
-  # Latest output change after the rising clock edge, at one load of each
-  # output's list
+  # Latest and earliest output change after the rising clock edge, at one
+  # load of each output's list
   proc time_outputs {label outputs loads step channel} {
     set start [clock seconds]
     set count 0
@@ -226,20 +245,23 @@ if {$view in {slow typ fast}} {
       if {$step >= [llength $list]} {
         continue
       }
-      set latest ""
-      foreach end [find_timing_paths -rise_from [get_clocks $clock] -${edge}_to [get_ports $port] \
-                     -path_delay max -group_path_count 1] {
-        if {$latest eq "" || [$end data_arrival_time] > $latest} {
-          set latest [$end data_arrival_time]
+      foreach {side kind} {max output min early} {
+        set arrival ""
+        foreach end [find_timing_paths -rise_from [get_clocks $clock] -${edge}_to [get_ports $port] \
+                       -path_delay $side -group_path_count 1] {
+          if {$arrival eq "" || [tcl::mathfunc::$side [$end data_arrival_time] $arrival] != $arrival} {
+            set arrival [$end data_arrival_time]
+          }
         }
+        if {$arrival eq ""} {
+          error "views: no $side path from $clock to $port ($edge)"
+        }
+        puts $channel "$label $kind {$port} $clock $edge [lindex $list $step] [ns $arrival]"
       }
-      if {$latest eq ""} {
-        error "views: no path from $clock to $port ($edge)"
-      }
-      puts $channel "$label output {$port} $clock $edge [lindex $list $step] [ns $latest]"
       incr count
     }
-    puts "views: timed $count clock-to-output arcs, $label, load step $step, in [expr {[clock seconds] - $start}] s"
+    puts "views: timed $count clock-to-output arcs, latest and earliest, $label, load step $step, in\
+      [expr {[clock seconds] - $start}] s"
   }
 
   # Time with the derates of the constraints, the outputs at each load of
@@ -275,6 +297,6 @@ if {$view in {slow typ fast}} {
   close $channel
 
   # Write the model with the derated figures
-  exec python3 flow/derate_model.py apply $tool_lib $figures $views/${design}_$corner.lib >@ stdout 2>@ stderr
-  puts "views: wrote ${design}_$corner.lib"
+  exec python3 flow/derate_model.py apply $tool_lib $figures $views/${view_name}_$corner.lib >@ stdout 2>@ stderr
+  puts "views: wrote ${view_name}_$corner.lib"
 }

@@ -1,18 +1,79 @@
-# Port timing of the hand-off netlist
+# Port timing of the hand-off views
 source flow/settings.tcl
+source flow/settings/finish.tcl
 set views $::env(CHECK_VIEWS_DIR)
+set name $::env(CHECK_VIEWS_NAME)
 set corner $::env(CHECK_VIEWS_CORNER)
+set task $::env(CHECK_VIEWS_TASK)
 
-# Read the delivered netlist at this corner alone
-foreach lib [set ${corner}_libs] {
+proc ns {seconds} {
+  return [format %.5f [expr {$seconds * 1e9}]]
+}
+
+proc read_ports {} {
+  set channel [open $::env(CHECK_VIEWS_PORTS)]
+  set ports [split [string trim [read $channel]] "\n"]
+  close $channel
+  return $ports
+}
+
+# Write the netlist of the sign-off database as the views do, in openroad
+if {$task eq "netlist"} {
+  read_db $::env(CHECK_VIEWS_ODB)
+  foreach lib [dict get $view_libs $corner] {
+    read_liberty $lib
+  }
+  set physical {}
+  foreach pattern $physical_cells {
+    foreach cell [get_lib_cells -quiet */$pattern] {
+      lappend physical [get_name $cell]
+    }
+  }
+  write_verilog -remove_cells [lsort -unique $physical] $::env(CHECK_VIEWS_NETLIST)
+  puts "check_views: wrote $::env(CHECK_VIEWS_NETLIST)"
+  puts "check_views: corner $corner done"
+  exit
+}
+
+# Time one instance of the model in a top, with propagated clocks and no
+# derates: the largest and smallest arrival at each output
+if {$task eq "model"} {
+  read_liberty $views/${name}_$corner.lib
+  read_verilog $::env(CHECK_VIEWS_TOP)
+  link_design model_top
+  puts "check_views: corner $corner linked [llength [get_cells *]] instances"
+  read_sdc $::env(CHECK_VIEWS_SDC)
+  foreach entry [read_ports] {
+    lassign $entry port clock kind
+    if {$kind ne "output"} {
+      continue
+    }
+    foreach edge {rise fall} {
+      foreach {check side} {late max early min} {
+        set ends [find_timing_paths -${edge}_to [get_ports $port] -path_delay $side -group_path_count 1]
+        if {![llength $ends]} {
+          puts "check_views: model $port $check $edge none"
+          continue
+        }
+        puts "check_views: model $port $check $edge [ns [[lindex $ends 0] data_arrival_time]]"
+      }
+    }
+  }
+  puts "check_views: corner $corner done"
+  exit
+}
+
+# Read the delivered netlist at this corner alone, with the Liberty that
+# the views were written with
+foreach lib [dict get $view_libs $corner] {
   read_liberty $lib
 }
-read_verilog $views/$design.v
-link_design $design
+read_verilog $views/$name.v
+link_design $name
 puts "check_views: corner $corner linked [llength [get_cells *]] instances"
 
 # Read the hand-off constraints as they are, in their own session
-if {$::env(CHECK_VIEWS_TASK) eq "sdc"} {
+if {$task eq "sdc"} {
   puts "check_views: reading $::env(CHECK_VIEWS_SDC)"
   read_sdc $::env(CHECK_VIEWS_SDC)
   puts "check_views: read [llength [all_clocks]] clocks"
@@ -21,15 +82,13 @@ if {$::env(CHECK_VIEWS_TASK) eq "sdc"} {
 }
 
 # Time with the functional constraints less their port delays
-read_spef $views/${design}_$corner.spef
-puts "check_views: corner $corner parasitics from ${design}_$corner.spef"
+read_spef $views/${name}_$corner.spef
+puts "check_views: corner $corner parasitics from ${name}_$corner.spef"
 read_sdc $::env(CHECK_VIEWS_SDC)
 
 # Measure every port from the edge at its clock pin: zero port delays on the
 # ideal edge, so that each figure holds the clock tree latency as the model does
-set channel [open $::env(CHECK_VIEWS_PORTS)]
-set ports [split [string trim [read $channel]] "\n"]
-close $channel
+set ports [read_ports]
 foreach entry $ports {
   lassign $entry port clock kind
   if {$kind eq "input"} {
@@ -39,12 +98,8 @@ foreach entry $ports {
   }
 }
 
-proc ns {seconds} {
-  return [format %.5f [expr {$seconds * 1e9}]]
-}
-
-# Setup and hold requirements at the input pins, clock-to-output at the
-# output pins, both edges of the data
+# Setup and hold requirements at the input pins, latest and earliest change
+# at the output pins, both edges of the data
 proc measure {derates ports} {
   set count 0
   foreach entry $ports {

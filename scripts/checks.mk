@@ -11,23 +11,39 @@ CHECK_SPEF_FAST ?= build/views/elblag_trig/elblag_trig_fast.spef
 CHECK_DIR := build/checks
 CHECK_OPENROAD := openroad -no_init -no_splash -threads 1 -exit
 
-.PHONY: check-scan-shift check-four-state check-clock-tree check-targets checks test-checks
+.PHONY: check-scan-shift check-four-state check-clock-tree check-targets checks test-checks test-clock-tree-bound
 .PHONY: strict-antenna test-strict-antenna test-scale-spef test-route-gate
 
+CHECK_SRAM_MASTER ?= RM_IHPSG13_2P_256x32_c2_bm_bist
+CHECK_LIMITS ?= signoff/elblag_trig.limits.toml
+
 check-scan-shift:
-	python3 scripts/scan_shift.py $(CHECK_ODB) --chains $(CHECK_CHAINS)
+	python3 scripts/scan_shift.py $(CHECK_ODB) --chains $(CHECK_CHAINS) --sram-master $(CHECK_SRAM_MASTER)
 
 FOUR_STATE_DESIGN ?= design.json
 FOUR_STATE_OUT ?= build/checks/four_state
 
 check-four-state:
-	python3 scripts/four_state.py --design $(FOUR_STATE_DESIGN) --out $(FOUR_STATE_OUT)
+	python3 scripts/four_state.py --design $(FOUR_STATE_DESIGN) --out $(FOUR_STATE_OUT) --sram-master $(CHECK_SRAM_MASTER)
+
+# The base and its ECO revisions keep their SRAM clock pins over the clock
+# pin bound, as an open item of tb/pending; the derivative has no such row
+CHECK_SRAM_CLOCK_PINS ?= 24
+CHECK_CLOCK_OPEN_KEY ?= sram_clock_pin_edges
 
 check-clock-tree:
-	python3 scripts/clock_tree.py $(CHECK_ODB) --spef-slow $(CHECK_SPEF_SLOW) --spef-typ $(CHECK_SPEF_TYP) --spef-fast $(CHECK_SPEF_FAST)
+	python3 scripts/clock_tree.py $(CHECK_ODB) --spef-slow $(CHECK_SPEF_SLOW) --spef-typ $(CHECK_SPEF_TYP) --spef-fast $(CHECK_SPEF_FAST) \
+	  --sram-clock-pins $(CHECK_SRAM_CLOCK_PINS) $(if $(CHECK_CLOCK_OPEN_KEY),--pending tb/pending --open-key $(CHECK_CLOCK_OPEN_KEY))
+
+# Without the open row, the check fails on the base's SRAM clock pins
+test-clock-tree-bound:
+	@mkdir -p $(CHECK_DIR)
+	$(call expect_failure,clock_tree,clock_tree_bound,python3 scripts/clock_tree.py $(CHECK_ODB) \
+	  --spef-slow $(CHECK_SPEF_SLOW) --spef-typ $(CHECK_SPEF_TYP) --spef-fast $(CHECK_SPEF_FAST) \
+	  --out $(CHECK_DIR)/clock_tree_bound_run,g_bank\[6\].u_sram.u_macro/B_CLK has a)
 
 check-targets:
-	python3 scripts/targets.py $(CHECK_ODB)
+	python3 scripts/targets.py $(CHECK_ODB) --limits $(CHECK_LIMITS)
 
 checks: check-scan-shift check-four-state check-clock-tree check-targets
 
@@ -136,18 +152,24 @@ test-strict-antenna:
 	@echo "test-checks: strict_antenna passed strict_antenna_clean as it must"
 
 # Hand-off views of one revision: the timing model against the block's own
-# port timing, and the SDC files. The LEF and pin order are compared with a
-# second revision's only when VIEWS_OTHER is set.
+# port timing, OpenSTA's reading of its earliest arcs, and the SDC files. The
+# LEF and pin order are compared with a second revision's when VIEWS_OTHER is
+# set, the pin places with the base's when VIEWS_BASE is set, and the netlist
+# and GDS with the revision's sign-off files when VIEWS_ODB and VIEWS_GDS are
+# set. The GDS is read by KLayout's Python.
 VIEWS ?= build/views/elblag_trig
 CHECK_VIEWS_DIR := build/checks_views
-CHECK_VIEWS_OTHER := $(if $(filter undefined,$(origin VIEWS_OTHER)),,--other "$(VIEWS_OTHER)")
+CHECK_VIEWS_PYTHON := $(or $(PYTHON_EXE),python3)
+view_option = $(if $(filter undefined,$(origin $(1))),,$(2) "$($(1))")
+CHECK_VIEWS_OPTIONS = $(call view_option,VIEWS_OTHER,--other) $(call view_option,VIEWS_BASE,--base) \
+  $(call view_option,VIEWS_ODB,--odb) $(call view_option,VIEWS_GDS,--gds)
 
 .PHONY: check-views test-check-views
 
 CHECK_VIEWS_OUT ?= $(CHECK_VIEWS_DIR)/$(notdir $(VIEWS))
 
 check-views:
-	python3 scripts/check_views.py $(VIEWS) $(CHECK_VIEWS_OTHER) --out $(CHECK_VIEWS_OUT)
+	$(CHECK_VIEWS_PYTHON) scripts/check_views.py $(VIEWS) $(CHECK_VIEWS_OPTIONS) --out $(CHECK_VIEWS_OUT)
 
 # Run the views check on a bad folder, which must fail with every expected
 # message (1: bad folder, 2: command, 3: messages as extended expressions)
@@ -163,20 +185,33 @@ fi
 done
 endef
 
-# Write the bad folders from VIEWS: one with a damaged model arc, a moved
-# LEF pin and an SDC that sources the sign-off tool, one without a file.
+# Write the bad folders from VIEWS, whose sign-off files are VIEWS_TEST_ODB
+# and VIEWS_TEST_GDS: one with a damaged model arc, a fast model without its
+# earliest arcs, a pin moved in the LEF and the pin order, an SDC that sources
+# the sign-off tool, an SDC that names another design, a buffer of another
+# drive in the netlist and a shape moved in the GDS, and one without a file.
 # The arc is moved by 1 ns, so its message must give at least that.
+VIEWS_TEST_ODB ?= $(FLOW_DIR)/final/$(DESIGN).odb
+VIEWS_TEST_GDS ?= $(FLOW_DIR)/final/$(DESIGN).gds
 VIEWS_BAD_MESSAGES := "slow: arc m_cap_tready setup rise: model [-0-9.]+ ns, block [-0-9.]+ ns, off by -1[0-9]{3} ps" \
+  "fast: the model has no earliest clock-to-output arc on [0-9]+ of [0-9]+ outputs" \
+  "fast: OpenSTA reading the model misses the block's earliest output change on [0-9]+ output arrivals" \
   "elblag_trig.lef differs between the folders: pin trig_pulse$$" \
-  "elblag_trig_func.sdc line [0-9]+ sources /opt/signoff/sdc.tcl"
+  "elblag_trig.lef: pin trig_pulse at east Metal3 [0-9.]+ .*, the base's at east Metal3" \
+  "elblag_trig.pins: pin trig_pulse at east Metal3 output [0-9.]+, the base's at east Metal3 output" \
+  "elblag_trig_func.sdc line [0-9]+ sources /opt/signoff/sdc.tcl" \
+  "elblag_trig_shift.sdc: current_design elblag_trig_b6, expected elblag_trig" \
+  "elblag_trig.v differs from the netlist of .* in 1 lines beyond the module name" \
+  "elblag_trig.gds differs from .* beyond the top cell's name: .*(box|polygon) only in"
 
 test-check-views:
 	@mkdir -p $(CHECK_VIEWS_DIR)
 	python3 tests/cases/views_bad.py $(VIEWS) $(CHECK_VIEWS_DIR)/views_bad
-	$(call expect_views_failure,views_bad,python3 scripts/check_views.py $(CHECK_VIEWS_DIR)/views_bad \
-	  --other $(VIEWS) --out $(CHECK_VIEWS_DIR)/views_bad_run,$(VIEWS_BAD_MESSAGES))
+	$(call expect_views_failure,views_bad,$(CHECK_VIEWS_PYTHON) scripts/check_views.py $(CHECK_VIEWS_DIR)/views_bad \
+	  --other $(VIEWS) --base $(VIEWS) --odb $(VIEWS_TEST_ODB) --gds $(VIEWS_TEST_GDS) \
+	  --out $(CHECK_VIEWS_DIR)/views_bad_run,$(VIEWS_BAD_MESSAGES))
 	python3 tests/cases/views_bad.py $(VIEWS) $(CHECK_VIEWS_DIR)/views_missing --without elblag_trig_shift.sdc
-	$(call expect_views_failure,views_missing,python3 scripts/check_views.py $(CHECK_VIEWS_DIR)/views_missing \
+	$(call expect_views_failure,views_missing,$(CHECK_VIEWS_PYTHON) scripts/check_views.py $(CHECK_VIEWS_DIR)/views_missing \
 	  --out $(CHECK_VIEWS_DIR)/views_missing_run,"no file $(CHECK_VIEWS_DIR)/views_missing/elblag_trig_shift.sdc")
 	@echo "test-check-views: the views check failed on both bad folders"
 

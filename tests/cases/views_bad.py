@@ -5,11 +5,23 @@ import argparse
 import os
 import re
 import shutil
+import struct
 import sys
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "flow"))
+from rename_view import records  # noqa: E402
 
 DESIGN = "elblag_trig"
 ARC_SHIFT_NS = -1.0
 PIN_SHIFT_UM = 5.04
+SHAPE_SHIFT_DBU = 10
+EARLY_MODE_LINE = 'mode (output_change, "earliest");'
+
+# GDS record types
+STRNAME = 0x06
+ENDSTR = 0x07
+BOUNDARY = 0x08
+XY = 0x10
 
 
 def say(message):
@@ -52,6 +64,84 @@ def move_pin(text):
     return text[:pin.start()] + changed + text[pin.end():]
 
 
+def move_pin_row(text):
+    """Move the trig_pulse pin along the east edge in the pin order file too."""
+    found = re.search(r"^(east\s+\d+ trig_pulse\s+\S+\s+\S+\s+)([\d.]+)$", text, re.M)
+    if not found:
+        stop("no east row of trig_pulse in the pin order file")
+    value = float(found.group(2))
+    say(f"{DESIGN}.pins: trig_pulse moved {PIN_SHIFT_UM} um north, from {value:.3f} to {value + PIN_SHIFT_UM:.3f} um")
+    return text[:found.start(2)] + f"{value + PIN_SHIFT_UM:10.3f}".strip() + text[found.end(2):]
+
+
+def drop_early_arcs(text):
+    """Take the earliest clock-to-output arcs and their mode out of the fast model."""
+    lines = text.split("\n")
+    kept, group, depth, dropped = [], None, 0, 0
+    for line in lines:
+        stripped = line.strip()
+        if group is None and (re.fullmatch(r"timing\s*\(\s*\)\s*\{", stripped)
+                              or stripped.startswith("mode_definition")):
+            group, depth = [], 0
+        if group is None:
+            kept.append(line)
+            continue
+        group.append(line)
+        depth += line.count("{") - line.count("}")
+        if depth == 0:
+            if any(entry.strip() == EARLY_MODE_LINE for entry in group) or group[0].strip().startswith("mode_"):
+                dropped += 1
+            else:
+                kept += group
+            group = None
+    if dropped < 2:
+        stop("no earliest arcs in the fast model")
+    say(f"{DESIGN}_fast.lib: {dropped - 1} earliest clock-to-output arcs and their mode taken out")
+    return "\n".join(kept)
+
+
+def swap_cell(text):
+    """Give one buffer of the netlist another drive strength."""
+    found = re.search(r"^ sg13g2_buf_1 (\S+) \(", text, re.M)
+    if not found:
+        stop("no sg13g2_buf_1 in the netlist")
+    say(f"{DESIGN}.v: {found.group(1)} made a sg13g2_buf_2")
+    return text[:found.start()] + " sg13g2_buf_2" + text[found.start() + len(" sg13g2_buf_1"):]
+
+
+def move_shape(data):
+    """Move the first boundary of the top cell by a few database units."""
+    top, inside, boundary = None, False, False
+    names = []
+    for offset, length, kind, _ in records(data):
+        if kind == STRNAME:
+            names.append(data[offset + 4:offset + length].rstrip(b"\0").decode("ascii"))
+            inside = names[-1] == DESIGN
+        elif kind == ENDSTR:
+            inside = False
+        elif kind == BOUNDARY and inside:
+            boundary = True
+        elif kind == XY and inside and boundary:
+            top = (offset, length)
+            break
+    if top is None:
+        stop(f"no boundary in the top cell {DESIGN} of the GDS")
+    offset, length = top
+    points = list(struct.unpack_from(f">{(length - 4) // 4}i", data, offset + 4))
+    points[0::2] = [x + SHAPE_SHIFT_DBU for x in points[0::2]]
+    say(f"{DESIGN}.gds: the first boundary of {DESIGN} moved {SHAPE_SHIFT_DBU} database units east")
+    return data[:offset + 4] + struct.pack(f">{len(points)}i", *points) + data[offset + length:]
+
+
+def rename_design(text):
+    """Name another design in the shift SDC, as a view renamed alone would."""
+    found = re.search(rf"^current_design {DESIGN}$", text, re.M)
+    if not found:
+        stop("no current_design in the shift SDC")
+    say(f"{DESIGN}_shift.sdc: current_design {DESIGN}_b6")
+    return text[:found.start()] + f"current_design {DESIGN}_b6" + text[found.end():]
+
+
 def source_tool(text):
     """Make the functional SDC source the sign-off tool's procedures."""
     say(f"{DESIGN}_func.sdc: sources /opt/signoff/sdc.tcl after current_design")
@@ -79,7 +169,10 @@ def main():
     if args.without and args.without not in names:
         stop(f"no file {args.without} in {args.source}")
     changes = {} if args.without else {f"{DESIGN}_slow.lib": damage_arc, f"{DESIGN}.lef": move_pin,
-                                       f"{DESIGN}_func.sdc": source_tool}
+                                       f"{DESIGN}.pins": move_pin_row, f"{DESIGN}_func.sdc": source_tool,
+                                       f"{DESIGN}_shift.sdc": rename_design,
+                                       f"{DESIGN}_fast.lib": drop_early_arcs, f"{DESIGN}.v": swap_cell,
+                                       f"{DESIGN}.gds": move_shape}
     for name in names:
         if name == args.without:
             say(f"left out {name}")
@@ -87,10 +180,11 @@ def main():
         source = os.path.abspath(os.path.join(args.source, name))
         target = os.path.join(args.bad, name)
         if name in changes:
-            with open(source) as handle:
-                text = handle.read()
-            with open(target, "w") as handle:
-                handle.write(changes.pop(name)(text))
+            binary = name.endswith(".gds")
+            with open(source, "rb" if binary else "r") as handle:
+                content = handle.read()
+            with open(target, "wb" if binary else "w") as handle:
+                handle.write(changes.pop(name)(content))
         else:
             os.symlink(source, target)
     if changes:
