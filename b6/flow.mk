@@ -33,7 +33,8 @@ B6_CHECK_VARS := CHECK_ODB=$(B6_FLOW_DIR)/final/elblag_trig.odb CHECK_CHAINS=$(B
   CHECK_SPEF_SLOW=$(B6_VIEWS_DIR)/elblag_trig_b6_slow.spef CHECK_SPEF_TYP=$(B6_VIEWS_DIR)/elblag_trig_b6_typ.spef \
   CHECK_SPEF_FAST=$(B6_VIEWS_DIR)/elblag_trig_b6_fast.spef FOUR_STATE_DESIGN=build/b6/design.json \
   FOUR_STATE_OUT=build/checks/four_state_b6 CHECK_SRAM_MASTER=RM_IHPSG13_2P_512x32_c2_bm_bist \
-  CHECK_SRAM_CLOCK_PINS=12 CHECK_CLOCK_OPEN_KEY= CHECK_LIMITS=signoff/elblag_trig_b6.limits.toml FLOW_CONFIG=elblag_trig_b6
+  CHECK_SRAM_CLOCK_PINS=12 CHECK_CLOCK_OPEN_KEY= CHECK_LIMITS=signoff/elblag_trig_b6.limits.toml FLOW_CONFIG=elblag_trig_b6 \
+  CHECK_RUN=build/checks_b6
 
 .PHONY: b6-signoff b6-checks b6-strict-antenna
 

@@ -837,10 +837,10 @@ Global route usage, Metal2 / Metal3    35.4% / 29.7%   38.7% / 30.2%
 
 Both route and meet timing. The first idea packs the loops, the correlator
 and the filter into the west 60% of the band, where the trial route's
-congestion map is red over most of it, and its capture controller paths
-cross 800 um. The regions at 0.29 spread the congestion over the whole band
-and put the capture controller beside the east column, for 4% more wire.
-The flow keeps them.
+congestion map is red over most of it, and leaves the capture controller
+790 um from the read multiplexer and the ``m_cap`` registers. The regions at
+0.29 spread the congestion over the whole band and put the capture
+controller beside the east column, for 4% more wire. The flow keeps them.
 
 Pins
 ~~~~

@@ -15,10 +15,11 @@ CHECK_OPENROAD := openroad -no_init -no_splash -threads 1 -exit
 .PHONY: strict-antenna test-strict-antenna test-scale-spef test-route-gate
 
 CHECK_SRAM_MASTER ?= RM_IHPSG13_2P_256x32_c2_bm_bist
+CHECK_RUN ?= build/checks
 CHECK_LIMITS ?= signoff/elblag_trig.limits.toml
 
 check-scan-shift:
-	python3 scripts/scan_shift.py $(CHECK_ODB) --chains $(CHECK_CHAINS) --sram-master $(CHECK_SRAM_MASTER)
+	python3 scripts/scan_shift.py $(CHECK_ODB) --chains $(CHECK_CHAINS) --sram-master $(CHECK_SRAM_MASTER) --out $(CHECK_RUN)/scan_shift
 
 FOUR_STATE_DESIGN ?= design.json
 FOUR_STATE_OUT ?= build/checks/four_state
@@ -33,7 +34,7 @@ CHECK_CLOCK_OPEN_KEY ?= sram_clock_pin_edges
 
 check-clock-tree:
 	python3 scripts/clock_tree.py $(CHECK_ODB) --spef-slow $(CHECK_SPEF_SLOW) --spef-typ $(CHECK_SPEF_TYP) --spef-fast $(CHECK_SPEF_FAST) \
-	  --sram-clock-pins $(CHECK_SRAM_CLOCK_PINS) $(if $(CHECK_CLOCK_OPEN_KEY),--pending tb/pending --open-key $(CHECK_CLOCK_OPEN_KEY))
+	  --sram-clock-pins $(CHECK_SRAM_CLOCK_PINS) --out $(CHECK_RUN)/clock_tree $(if $(CHECK_CLOCK_OPEN_KEY),--pending tb/pending --open-key $(CHECK_CLOCK_OPEN_KEY))
 
 # Without the open row, the check fails on the base's SRAM clock pins
 test-clock-tree-bound:
@@ -43,7 +44,7 @@ test-clock-tree-bound:
 	  --out $(CHECK_DIR)/clock_tree_bound_run,g_bank\[6\].u_sram.u_macro/B_CLK has a)
 
 check-targets:
-	python3 scripts/targets.py $(CHECK_ODB) --limits $(CHECK_LIMITS)
+	python3 scripts/targets.py $(CHECK_ODB) --limits $(CHECK_LIMITS) --out $(CHECK_RUN)/targets
 
 checks: check-scan-shift check-four-state check-clock-tree check-targets
 
