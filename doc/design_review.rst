@@ -288,3 +288,80 @@ proof patches but no ECO patch, and whether the ECO patches still apply was
 not checked. The timing figures are estimates from run 13's paths, because
 the flow was not run on the change. Run 14 then ran the flow on it and
 signed it off, and run 15 applied both ECO patches to it.
+
+Review of the derivative plan
+-----------------------------
+
+The plan's section on the derivative with six 512x32 SRAMs was read against
+the requirements and the built base (bench, flow, constraints, ECO
+machinery, floorplan and run records). Three faults were found. The memory
+logic held up: six banks divide the 3,072 samples, and the 512x32's 6.56 ns
+read fits the two-cycle window.
+
+====  ========================================  =========  ========================================  ==============================
+ID    Failing case                              Severity   Fix                                       Covered by
+====  ========================================  =========  ========================================  ==============================
+DB1   The plan named the derivative's netlist   serious    The RTL top, the synthesized and the      The derivative's ``bench``
+      module ``elblag_trig_b6``. The locked                sign-off netlists keep ``elblag_trig``.   and ``gatesim`` items (run 22:
+      bench instantiates ``elblag_trig`` as                Only the hand-off views name the macro    pass), the views check with
+      ``dut``, and sign-off runs it on both                ``elblag_trig_b6``, and the views check   the sign-off netlist and GDS
+      netlists, so the build stops before any              shows that they differ from the           (run 22: pass), its bad
+      run.                                                 sign-off netlist and GDS in that name     folder (a netlist cell and a
+                                                           alone.                                    GDS shape changed: fails).
+                                                                                                     Closed.
+DB2   The shared flow names the design and the  serious    Each design's values stand in             Run 20: the base and both ECO
+      256x32 master, the floorplan and its                 ``flow/designs/NAME.tcl``, and the SRAM   revisions' final databases
+      check expect twelve macros, and the SRAM             read exception matches every two-port     equal release 1.0's by MD5;
+      read exception filters on the 256x32's               SRAM. The released revisions are rebuilt  the derivative's ``sdc`` and
+      name. The derivative fails at synthesis,             once and compared with release 1.0 by     ``slack`` items (run 22:
+      or times its 6.56 ns read as one cycle               MD5.                                      pass). Closed; run 23 rebuilt
+      and misses by 1.5 to 2 ns. Editing these                                                       them again.
+      files reruns every base and ECO stage.
+DB3   The die falls from 1,476 to about         serious    The west and east groups keep the base's  The views check with the
+      1,380 um, so the mid-height group moves              offsets from the south edge and the raw   base's views (run 22: pins at
+      down by about 48 um, and the abutting                bus keeps its x places, set in the        the base's places), its bad
+      decimator lands on the wrong pins                    derivative's settings.                    folder (``trig_pulse`` moved
+      although the order is kept.                                                                    one pitch: fails). Closed.
+====  ========================================  =========  ========================================  ==============================
+
+The buffer for each SRAM clock pin is run 19's change, whose widening of
+the register spread on the base was not traced there. The plan asked for
+the cause on the derivative's first tree, and run 22 traced it: the tree
+builder balances each SRAM buffer against the registers with chains of delay
+buffers, and some of its delay buffers drive a whole top branch. With upper
+levels every 300 um and a gate copy in every region with a register, the
+derivative's tree spreads its ``clk`` registers over 0.453 ns at slow,
+against the base's 0.578 ns, with a mean of 1.862 ns against 3.051 ns.
+
+What the released bench cannot check on six banks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative is signed off against the released bench, unchanged. It
+checks the ports at transaction level, so some of the derivative's rules are
+invisible to it. Each is covered elsewhere, as the table gives.
+
+=========================================  ==========================================  ==========================================
+Rule                                       Why the released bench cannot see it        Covered by
+=========================================  ==========================================  ==========================================
+No bank read in two consecutive cycles     The SRAM model returns the same word for    The RTL assertion in ``capture_buffer``
+                                           a repeated read, so every beat stays        (on in sign-off's bench), ``make
+                                           right                                       b6-formal``, the bank checker of ``make
+                                                                                       b6-tests`` (its mutant fails)
+Read data taken two cycles after the read  In zero-delay simulation B_DOUT is valid    The two-cycle check of ``make b6-tests``,
+                                           in the read cycle, and static timing        which hides B_DOUT until the second edge
+                                           times the multicycle as two cycles          (its mutant passes every released run
+                                                                                       and fails only this check)
+Position p in bank p mod 6, word p div 6   The bench sees samples, not positions       The read order check of ``make b6-tests``
+                                                                                       and the range proof of ``make
+                                                                                       b6-formal``
+The wait at a record's start               No run reaches it, because the cycle        The formal proof of the read rule, and
+                                           before a record's first read never holds    the start wait check of ``make b6-tests``
+                                           a read (plan, Memories and the read)        (its mutant fails on one record)
+Records that wrap the buffer               The bench has no notion of positions        Counted by ``make b6-tests`` (3 to 5
+                                                                                       wraps in each of four runs)
+A stall stops the reads                    A repeated read is invisible                As the first row
+``OVERRUN`` set and cleared in one cycle   The ports cannot tell it from a clear a     ``formal/overrun_flag.sby`` on the ECO 2
+                                           cycle earlier                               copy; not run on the derivative's copy,
+                                                                                       whose patch leaves that logic unchanged
+The 512x32's read time and input hold      Timing only                                 Sign-off's ``slack`` items
+=========================================  ==========================================  ==========================================

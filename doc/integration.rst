@@ -18,10 +18,11 @@ and the ECO revision, ``elblag_trig_eco2``, goes to the next stepping. The
 ECO revision is reached through ``elblag_trig_eco1``, which carries the first
 change alone and has its own sign-off configuration, but is not delivered.
 The changes are described in the Elblag-TRIG ECO revisions document.
-Release 1.0 (tag ``v1.0``) holds both delivered revisions, each signed off
-in run 18. Their databases are those that run 17 rebuilt from an empty
-build folder, and run 18 wrote their views again with the corner
-parasitics described below.
+Release 1.0, commit 50193db, holds both delivered revisions, each signed off
+in run 18. Release 1.1, which adds the derivative ``elblag_trig_b6``
+(section Derivative), rebuilt both revisions to databases equal byte for
+byte to release 1.0's (runs 20 and 23), and gave their Liberty models the
+earliest clock-to-output arcs. Its commit is named in the README.
 
 ================  =====================  ===================================================
 Revision          Configuration          Change against the base
@@ -77,12 +78,19 @@ File                          Content
 The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast
 (1.32 V, -40 C). The kit's extraction rules have one nominal RC model. The
 typical SPEF holds it, and the slow and fast files hold its capacitance
-scaled by 1.12 and 0.88, which is how the flow times maximum and minimum RC
-in its repair on the extracted routes. Each corner's Liberty model is timed
-on its own file. Sign-off extracts its own parasitics for maximum and
-minimum RC, so its figures differ from timing on these files. On the slow
-file the base's worst setup slack is +0.180 ns, against sign-off's
-+0.330 ns (run 18), so the slow model is the more pessimistic.
+scaled by 1.12 and 0.88, the maximum and minimum RC of sign-off, which
+scales the same way. Each corner's Liberty model is timed on its own file.
+
+The flow and the views time the standard cells with the kit's Liberty
+(``libs.ref``, revision 0.1.4). Sign-off reads the copy in the flow
+scripts' platform folder, revision 0.1.3, whose cells are faster. On the
+base's slow SPEF the worst setup slack is +0.180 ns with the kit's files
+and +0.330 ns with sign-off's, and the extraction makes no difference (run
+23). The two revisions' worst paths differ, ``config_active[152]`` to a
+correlator group sum with the kit's files and ``m_cap_tready`` to
+``m_cap_tdata[22]`` with sign-off's. The models are therefore more
+pessimistic than sign-off, by 19 to 73 ps on a setup arc and 30 to 45 ps
+earlier on an earliest output change at slow.
 
 The GDS holds the cells, the SRAMs as the kit's cells, the routing and the
 filler cells, but no metal or Activ fill. It is clean under the kit's main
@@ -189,11 +197,17 @@ before the mean at slow and 3 ps after it at fast, without derates on the
 views' parasitics.
 
 The Liberty models are meant for planning. Each holds a setup and hold arc
-on every input and one clock-to-output arc on every output, from the clock
-pin. Every one of these arcs carries the block's own OCV, the 5% derates of
+on every input and two clock-to-output arcs on every output, from the clock
+pin: the latest output change, and the earliest in the mode
+``output_change`` (value ``earliest``). With no mode set, as timers read a
+model by default, both arcs are active, so a timer takes the later arc for
+setup and the earlier one for hold. OpenSTA reads them that way, which the
+views check shows by timing a model instance in a small top. Other timers
+were not tried. Every one of these arcs carries the block's own OCV, the 5% derates of
 its functional SDC. A setup arc takes the late data path against the early
 clock, a hold arc the early data path against the late clock, and a
-clock-to-output arc the late clock and data path. Each clock-to-output table
+clock-to-output arc the late clock and data path, and an earliest arc the
+early ones. Each clock-to-output table
 is timed at every load of its index. The transition tables stay nominal,
 because derates scale delays and not slews, and so do the clock pin's clock
 tree arcs, which give the insertion delay that your tree balances against.
@@ -220,11 +234,11 @@ Arcs against the block, with derates    Within 1 ps                      Within 
 The same arcs without the derates       Up to 248 ps apart               Up to 108 ps
 ======================================  ===============================  ==============
 
-The second row is the block's OCV that the arcs hold. The clock-to-output
-arc is the latest output change. The block's earliest output change, with
-the early derates, comes up to 562 ps before the model's arc at slow
-(``pt_out_data[17]``), which a single arc cannot show, so hold at your
-receivers must come from flat timing. An output pin of the model carries
+The second row is the block's OCV that the arcs hold. The block's earliest
+output change, with the early derates, comes up to 562 ps before its latest
+at slow (``pt_out_data[17]``), and the earliest arcs carry it, so hold at
+your receivers is not optimistic with the models. Sign off the chip flat
+all the same. An output pin of the model carries
 the capacitance of the block's own net from its output buffer to the pin
 (at most 5.2 fF at slow, 4.6 fF at typical and 4.1 fF at fast, on
 ``trig_index[17]``), and your timer adds it to your
@@ -326,3 +340,49 @@ Static IR drop and power                   SRAM Liberty power, no drop inside  0
 DRC and LVS                                Kit GDS for DRC, the SRAMs as       Clean
                                            black boxes in LVS
 =========================================  ==================================  ================================
+
+Derivative
+----------
+
+``elblag_trig_b6`` is the trigger of the ECO revision (rounding and
+``STATUS.OVERRUN``) with its 3,072-sample buffer in six 512x32 two-port
+SRAMs. It is a block of its own for the family's next ASIC, placed twice
+like the base. Its ports, registers and behaviour are those of the ECO
+revision, so the interface specification with the ECO 2 changes holds for
+it, and so do the sections above on connecting the block, clocks and port
+timing, power, resets and scan, with the figures below.
+
+``make b6-views`` writes its views to ``build/views/elblag_trig_b6/``, the
+files of section Deliverables named ``elblag_trig_b6`` in place of
+``elblag_trig``. The macro is ``elblag_trig_b6`` in the GDS top cell, the LEF
+macro, the Liberty library and cell, the netlist module, the SDC and the
+SPEF. Inside the block's own databases and sign-off netlists the module is
+still ``elblag_trig``, and the views check shows that the views differ from
+them in that name alone.
+
+The die is 2,746 x 1,373 um, long edges north and south, around a core of
+2,706.24 x 1,353.24 um. The pins stand where the base's stand, measured
+from the die's south-west corner: the west and east groups at the base's
+heights, and the raw bus at the base's x places on the south edge and on
+the derivative's own north edge. An abutting decimator and the raw bus
+neighbours of the base therefore fit unchanged. The supply pins are the
+base's TopMetal1 straps at the same pitch and offset, across the
+derivative's width.
+
+===========================================  ==========================  ==========================
+Figure (run 23)                              Base                        Derivative
+===========================================  ==========================  ==========================
+Die                                          2,952 x 1,476 um            2,746 x 1,373 um
+SRAMs                                        12 x 256x32                 6 x 512x32
+Setup slack, sign-off, slow                  +0.330 ns                   +0.522 ns
+Hold slack, sign-off, worst                  +0.063 ns                   +0.071 ns
+``clk`` mean insertion delay, slow / fast    3.051 / 1.382 ns            1.862 / 0.829 ns
+``ring_clk`` mean insertion delay, slow      3.308 ns                    2.127 ns
+Power at the workload run                    66.3 mW                     60.6 mW
+Static IR drop                               0.11%                       0.13%
+===========================================  ==========================  ==========================
+
+Each SRAM's clock pins are driven by a buffer beside them, and every clock
+pin of the derivative has an edge within 150 ps at the typical corner. Its
+GDS is clean under the strict antenna deck, and it has no metal or Activ
+fill, as the base has none.

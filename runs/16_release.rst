@@ -12,7 +12,7 @@ of each revision, the checks' bad inputs, and the views check both ways
 between the base and ECO 2. The clone stood where the locked limits can be
 compared, so the ``lock`` item was judged in each configuration.
 
-Tag ``v1.0`` is the commit that records this run. It differs from commit
+Until run 18, release 1.0 was the commit that records this run. It differs from commit
 8d9d9cf only in this record, ``runs/README.rst``, the README and the
 integration notes, none of which is an input of a stage or of the sign-off
 command.

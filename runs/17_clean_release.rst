@@ -2,7 +2,7 @@ Run 17: release 1.0 from an empty build folder
 ==============================================
 
 Run 17 is ``make signoff`` on a fresh clone of commit 5108792, the commit
-of tag ``v1.0``, with an empty build folder. Make rebuilt every stage of the
+then release 1.0, with an empty build folder. Make rebuilt every stage of the
 base from synthesis to its views, applied ECO 1 to the routed base and ECO 2
 to ECO 1, built both revisions' views, ran the sign-off command on all three
 configurations with ``--record``, the project's checks of each revision and

@@ -31,6 +31,10 @@ Run                            Commit   Stage    WNS (ns)  TNS (ns)  Hold    Ove
 `17 <17_clean_release.rst>`_   5108792  signoff  +0.329    0.000     +0.063  0         0    1,977,733
 `18 <18_release.rst>`_         1b524eb  signoff  +0.329    0.000     +0.063  --        0    1,977,733
 `19 <19_sram_clock.rst>`_      1b524eb  signoff  +0.363    0.000     +0.114  0         0    1,974,485
+`20 <20_settings_rebuild.rst>`_ f8ea533 views    --        --        --      0         --   --
+`21 <21_b6_floorplan.rst>`_    f8ea533  detail   +0.016    0.000     -0.659  0         --   1,574,998
+`22 <22_b6_route.rst>`_        6cd2b48  signoff  +0.522    0.000     +0.071  0         0    1,650,917
+`23 <23_release_1_1.rst>`_     9d18fdf  signoff  RUN23
 =============================  =======  =======  ========  ========  ======  ========  ===  ==========
 
 Run 1 gives the cells of synthesis alone, without the SRAMs. The ECO 1
@@ -65,20 +69,28 @@ stages route only the changed nets.
 Run 16 is ``make signoff`` on a fresh clone of 8d9d9cf with a copy of the
 build folder of runs 14 and 15, in which no stage was out of date; it is
 release 1.0, and its row gives ECO 2's sign-off again.
-Run 17 is ``make signoff`` on a fresh clone of 5108792, then the commit of tag
-``v1.0``, with an empty build folder. It rebuilt the base and both ECO
+Run 17 is ``make signoff`` on a fresh clone of 5108792 with an empty build
+folder. It rebuilt the base and both ECO
 revisions with databases equal to those of runs 14 and 15; its row gives
 ECO 2's sign-off and the overflow of the base's global routing.
 Run 18 is ``make signoff`` on a clone with the stage inputs of commit
 1b524eb and a copy of run 17's build folder. It ran the repair stages after
 detailed routing again, with databases equal to run 17's, wrote the views
 of every revision again with scaled corner parasitics, and gave SIGNOFF
-PASS on all three configurations; its row gives ECO 2's sign-off. Tag
-``v1.0`` marked the commit that records run 16 (5108792) until run 18, and
-now marks the commit that records run 18.
+PASS on all three configurations; its row gives ECO 2's sign-off. Release
+1.0 is commit 50193db, which records run 18.
 Run 19 is a trial of a clock buffer for each SRAM, on the stage inputs of
 1b524eb with the change that its record shows, from the clock tree stage
 on; its row gives the base's sign-off. The change is not in the flow.
+Run 20 rebuilt the base and both ECO revisions from an empty build folder
+on per-design settings, to final databases equal to release 1.0's. Runs 21
+and 22 are the derivative ``elblag_trig_b6``: run 21 its placement with the
+band regions at 0.29, the kept one of two, and overflow that of a trial
+global route; run 22 its routed database and sign-off without
+``--record``, whose row gives the derivative's figures and its area at
+sign-off with the SRAMs. Run 23 is ``make signoff`` of release 1.1 on a
+clone of 9d18fdf with run 20's build folder: the released chain again
+beside the derivative; its row gives ECO 2's sign-off.
 
 RTL freeze: the RTL was frozen at commit 1d0747b, and run 12 is the first
 whole run on it. After the freeze, an RTL change needs a reason from a
