@@ -86,9 +86,9 @@ The flow and the views time the standard cells with the kit's Liberty
 scripts' platform folder, revision 0.1.3, whose cells are faster. On the
 base's slow SPEF the worst setup slack is +0.180 ns with the kit's files
 and +0.330 ns with sign-off's, and the extraction makes no difference (run
-23). The two revisions' worst paths differ, ``config_active[152]`` to a
-correlator group sum with the kit's files and ``m_cap_tready`` to
-``m_cap_tdata[22]`` with sign-off's. The models are therefore more
+20's database, in run 23's record). The worst paths differ as well,
+``config_active[152]`` to a correlator group sum with the kit's files and
+``m_cap_tready`` to ``m_cap_tdata[22]`` with sign-off's. The models are therefore more
 pessimistic than sign-off, by 19 to 73 ps on a setup arc and 30 to 45 ps
 earlier on an earliest output change at slow.
 

@@ -31,10 +31,10 @@ Run                            Commit   Stage    WNS (ns)  TNS (ns)  Hold    Ove
 `17 <17_clean_release.rst>`_   5108792  signoff  +0.329    0.000     +0.063  0         0    1,977,733
 `18 <18_release.rst>`_         1b524eb  signoff  +0.329    0.000     +0.063  --        0    1,977,733
 `19 <19_sram_clock.rst>`_      1b524eb  signoff  +0.363    0.000     +0.114  0         0    1,974,485
-`20 <20_settings_rebuild.rst>`_ f8ea533 views    --        --        --      0         --   --
+`20 <20_rebuild.rst>`_         f8ea533  views    --        --        --      0         --   --
 `21 <21_b6_floorplan.rst>`_    f8ea533  detail   +0.016    0.000     -0.659  0         --   1,574,998
 `22 <22_b6_route.rst>`_        6cd2b48  signoff  +0.522    0.000     +0.071  0         0    1,650,917
-`23 <23_release_1_1.rst>`_     9d18fdf  signoff  RUN23
+`23 <23_release_1_1.rst>`_     9d18fdf  signoff  +0.329    0.000     +0.063  0         0    1,977,733
 =============================  =======  =======  ========  ========  ======  ========  ===  ==========
 
 Run 1 gives the cells of synthesis alone, without the SRAMs. The ECO 1

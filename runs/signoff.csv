@@ -14,6 +14,21 @@ elblag_trig,setup_slack_ns,0.329927
 elblag_trig,synth_cells,42343
 elblag_trig,timed_endpoints,25684
 elblag_trig,wire_length_um,3.49306e+06
+elblag_trig_b6,bench_samples_per_kcycle,1000
+elblag_trig_b6,cell_area_um2,747016
+elblag_trig_b6,core_area_um2,3.66219e+06
+elblag_trig_b6,die_area_um2,3.77026e+06
+elblag_trig_b6,excepted_endpoints,6864
+elblag_trig_b6,exceptions,16
+elblag_trig_b6,hold_slack_ns,0.070637
+elblag_trig_b6,max_delays_ns,97.142
+elblag_trig_b6,multicycles,3
+elblag_trig_b6,period_ns,7.142
+elblag_trig_b6,power_mw,60.6434
+elblag_trig_b6,setup_slack_ns,0.5223
+elblag_trig_b6,synth_cells,42698
+elblag_trig_b6,timed_endpoints,24067
+elblag_trig_b6,wire_length_um,2.88394e+06
 elblag_trig_eco1,bench_samples_per_kcycle,1000
 elblag_trig_eco1,cell_area_um2,822353
 elblag_trig_eco1,core_area_um2,4.23737e+06

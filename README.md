@@ -40,7 +40,7 @@ for byte to release 1.0's, beside the derivative, and signed off all four.
 | SRAM clock pin slew, typical | 150 ps, the register bound, which the plan applies to every clock pin (sign-off leaves SRAM pins out) | **330 ps** (bank 6 `B_CLK`), miss of release 1.0 | **333 ps**, miss of release 1.0 | 23.5 ps | 23 |
 | `clk` skew and mean insertion delay, registers | a few hundred ps of skew as the aim (plan) | 0.578 ns, 3.051 ns at slow; 0.273 ns, 1.382 ns at fast | 0.578 ns, 3.052 ns at slow | 0.453 ns, 1.862 ns at slow; 0.179 ns, 0.829 ns at fast | 23 |
 | `ring_clk` skew and mean insertion delay | none set | 0.241 ns, 3.308 ns at slow | 0.240 ns, 3.308 ns at slow | 0.314 ns, 2.127 ns at slow | 23 |
-| Carrier loop stage slack for ECO 1, slow, OCV | >= 2.5 ns in the base (plan) | 2.701 ns on the nominal extraction | 0.574 ns after the rounding | built in | 14 and 15 |
+| Carrier loop stage slack for ECO 1, slow, OCV | >= 2.5 ns in the base (plan) | 2.701 ns on the nominal extraction | 0.573 ns after the rounding | built in | 23 |
 | ECO cells added and moved | at most 150 for each ECO (specification) | -- | ECO 1: 106 added, 0 moved; ECO 2: 6 added, 0 moved | -- | 23 |
 | Scan | 8 balanced chains (specification) | 8 chains of 557 | 7 of 557 and one of 558 | 2 of 527 and 6 of 526 | 23 |
 | Throughput | 1000 samples per kcycle (sign-off goal) | 1000 | 1000 | 1000 | 23 (bench) |
@@ -63,7 +63,9 @@ commit, and the commits after it change only records and documents. Release
 `elblag_trig`, `elblag_trig_eco1`, `elblag_trig_eco2` and `elblag_trig_b6`
 from one `make signoff`, and the project's checks passed on each, but for
 the open item of the base's SRAM clock pins below. `tb/pending` holds that
-item alone, under the project's own key `sram_clock_pin_edges`.
+item alone, under the project's own key `sram_clock_pin_edges`. Run 23 took
+126 minutes. `.ci/run` passed on a fresh clone of 9d18fdf with an empty
+HOME in 14 minutes.
 
 The derivative's outline, 2,746 x 1,373 um (3,770,258 um2), is fixed at its
 RTL freeze, commit 1ed660e, from the measured cells (implementation plan,
@@ -97,9 +99,10 @@ Open items:
 - The hand-off models time the standard cells with the kit's Liberty,
   revision 0.1.4, and sign-off with the flow platform's copy, revision
   0.1.3, whose cells are faster. On the base's slow SPEF the worst setup
-  slack is +0.180 ns with the first and +0.330 ns with the second; the
-  parasitics give no difference (run 23). The models are the more
-  pessimistic by 19 to 73 ps on a setup arc at slow.
+  slack is +0.180 ns with the first and +0.330 ns with the second, and the
+  parasitics make no difference (run 20's database, in run 23's record).
+  The models are the more pessimistic, by 19 to 73 ps on a setup arc at
+  slow.
 - `ring_clk` is matched to `clk` on placement estimates at the slow corner.
   Routed, its mean is 0.257 ns later than `clk`'s at slow in the base and
   0.265 ns in the derivative. Scan shift passes hold at sign-off.
