@@ -225,13 +225,15 @@ time with the models:
 
 ``make check-views`` compares every arc with the block's own timing of the
 same path on its netlist and SPEF, with the functional SDC and its derates,
-and allows 20 ps. On run 18's views it compared 1,100 arcs at each corner:
+and allows 20 ps, the earliest arcs included. On the base's views of run 23
+it compared 1,512 arcs at each corner:
 
 ======================================  ===============================  ==============
-Figure (views of run 18)                Slow                             Fast
+Figure (base's views of run 23)         Slow                             Fast
 ======================================  ===============================  ==============
 Arcs against the block, with derates    Within 1 ps                      Within 1 ps
 The same arcs without the derates       Up to 248 ps apart               Up to 108 ps
+Earliest arc before the latest          Up to 562 ps                     Up to 248 ps
 ======================================  ===============================  ==============
 
 The second row is the block's OCV that the arcs hold. The block's earliest
