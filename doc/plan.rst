@@ -895,3 +895,29 @@ SRAM clock pins, mean (ns)             3.30         2.82         2.21
 Buffer levels to the sinks             18 to 26     15 to 21     8 to 14
 Slowest clock pin edge, typical (ps)   202          401          105
 =====================================  ===========  ===========  ===========
+
+Routed, on the hand-off parasitics without derates (run 23), the ``clk``
+registers spread over 0.453 ns at the slow corner with a mean of 1.862 ns,
+against the base's 0.578 ns and 3.051 ns, and over 0.179 ns at fast (mean
+0.829 ns). The SRAM clock pins arrive at 1.88 to 2.01 ns at slow, within the
+registers' spread, with edges of 23.5 ps at the typical corner, and the
+slowest register clock edge is 73.7 ps. The ``ring_clk`` mean is 0.265 ns
+later than ``clk``'s at slow, as in the base, since the two are matched on
+placement estimates.
+
+Ties and antennas
+~~~~~~~~~~~~~~~~~
+
+The base has a tie cell for each of its 4,466 constant pins. The derivative
+shares them: after global placement the place stage groups the constant
+loads of each polarity within 30 um, at most 8 cell pins or 4 SRAM pins to a
+group, and keeps one tie at the group's centre (``flow/ties.tcl``). Eight
+SRAM pins on one tie had 0.44 ns edges at the fast corner, over the macro's
+0.38 ns. Ties on ports are left alone, because the scan stitch takes over
+the nets of the scan outputs' ties. The routed derivative has 733 ties for
+2,719 constant pins, the farthest 56.8 um from its tie.
+
+The global route stage puts antenna diodes on the routes with a ratio
+margin of 20%, as in the base, and the derivative's GDS is clean under the
+strict antenna deck (``make b6-strict-antenna``), where the base's has 8
+markers at 200.77 against 200.
