@@ -23,6 +23,8 @@ module config_cdc #(
 
   localparam int RING_WAIT = 4;
   localparam int MAIN_WAIT = 36;
+  localparam int LOAD_SETTLE = 2;
+  localparam int LOAD_OPEN = 7;
 
   typedef enum logic [2:0] {
     SEND_WAIT,
@@ -39,6 +41,10 @@ module config_cdc #(
   logic config_acknowledge_sync;
   logic load_request;
   logic load_request_sync;
+  logic load_seen;
+  logic load_seen_sync;
+  logic config_load;
+  logic config_load_sync;
   logic status_request;
   logic status_request_sync;
   logic status_acknowledge;
@@ -65,6 +71,20 @@ module config_cdc #(
     .q(load_request_sync)
   );
 
+  sync_cell u_load_seen_sync (
+    .clk(clk),
+    .rst_n(rst_n),
+    .d(load_seen),
+    .q(load_seen_sync)
+  );
+
+  sync_cell u_config_load_sync (
+    .clk(clk),
+    .rst_n(rst_n),
+    .d(config_load),
+    .q(config_load_sync)
+  );
+
   sync_cell u_status_request_sync (
     .clk(ring_clk),
     .rst_n(ring_rst_n),
@@ -79,14 +99,16 @@ module config_cdc #(
     .q(status_acknowledge_sync)
   );
 
-  // Send the configuration image from the ring side
+  // Send the configuration image from the ring side. The handshake is idle
+  // in SEND_IDLE, and in SEND_RELEASE once the acknowledge has fallen.
   send_state_t config_state;
   logic [2:0]  config_wait_count;
   logic        config_pending;
   logic        config_transfer_clk;
   logic [CONFIG_WIDTH-1:0] config_transfer;
 
-  assign config_taken = (config_state == SEND_IDLE) && !config_acknowledge_sync && (config_pending || load_request_sync);
+  assign config_taken = ((config_state == SEND_IDLE) || (config_state == SEND_RELEASE)) && !config_acknowledge_sync
+                        && (config_pending || load_request_sync);
 
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
@@ -119,7 +141,9 @@ module config_cdc #(
           end
         end
         SEND_RELEASE: begin
-          if (!config_acknowledge_sync) begin
+          if (config_taken) begin
+            config_state <= SEND_ARM;
+          end else if (!config_acknowledge_sync) begin
             config_state <= SEND_IDLE;
           end
         end
@@ -127,6 +151,22 @@ module config_cdc #(
           config_state <= SEND_IDLE;
         end
       endcase
+    end
+  end
+
+  // Mark an image taken while the load request is seen, and return the
+  // request, so that the main side raises a new one only once the ring side
+  // has seen the previous one fall. The mark changes one cycle before the
+  // transfer's request rises and holds until the next image is taken.
+  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
+    if (!ring_rst_n) begin
+      load_seen <= 1'b0;
+      config_load <= 1'b0;
+    end else begin
+      load_seen <= load_request_sync;
+      if (config_taken) begin
+        config_load <= load_request_sync;
+      end
     end
   end
 
@@ -143,24 +183,41 @@ module config_cdc #(
     config_transfer <= config_image;
   end
 
-  // Copy the image on the synchronized request
-  logic config_copy;
-  logic config_active_clk;
+  // Copy the image on the synchronized request. After its reset the main
+  // side raises the load request once the ring side's copy of it reads low,
+  // and acknowledges without copying every transfer until it copies one that
+  // is marked and whose request it first sees at least LOAD_OPEN cycles after
+  // raising its own. A transfer in flight at the release, or one taken before
+  // the ring side saw the request fall, is first seen earlier, so its image
+  // is never copied.
+  logic       config_request_new;
+  logic       config_copy;
+  logic       config_active_clk;
+  logic [2:0] load_count;
+  logic       load_open;
 
-  assign config_copy = config_request_sync && !config_acknowledge;
+  assign config_request_new = config_request_sync && !config_acknowledge;
+  assign load_open = load_request && (load_count == 3'(LOAD_OPEN));
+  assign config_copy = config_request_new && (config_loaded || (load_open && config_load_sync));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       config_acknowledge <= 1'b0;
       config_loaded <= 1'b0;
       config_copied <= 1'b0;
-      load_request <= 1'b1;
+      load_request <= 1'b0;
+      load_count <= '0;
     end else begin
       config_acknowledge <= config_request_sync;
       config_copied <= config_copy;
       if (config_copy) begin
         config_loaded <= 1'b1;
         load_request <= 1'b0;
+      end else if (!load_request && !config_loaded && (load_count == 3'(LOAD_SETTLE)) && !load_seen_sync) begin
+        load_request <= 1'b1;
+        load_count <= '0;
+      end else if (!config_loaded && (load_count != 3'(load_request ? LOAD_OPEN : LOAD_SETTLE))) begin
+        load_count <= load_count + 3'd1;
       end
     end
   end
@@ -240,17 +297,29 @@ module config_cdc #(
     status_transfer <= status_image;
   end
 
-  // Copy the status image on the synchronized request
-  logic status_copy_enable;
-  logic status_copy_clk;
+  // Copy the status image on the synchronized request. After its reset the
+  // ring side acknowledges without copying a request that was already up at
+  // the release: it copies only once it has seen the synchronized request
+  // low, two cycles after the release, when the synchronizer holds the
+  // request's present level.
+  logic       status_copy_enable;
+  logic       status_copy_clk;
+  logic [1:0] status_settle;
+  logic       status_fresh;
 
-  assign status_copy_enable = status_request_sync && !status_acknowledge;
+  assign status_copy_enable = status_request_sync && !status_acknowledge && status_fresh;
 
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
       status_acknowledge <= 1'b0;
+      status_settle <= '0;
+      status_fresh <= 1'b0;
     end else begin
       status_acknowledge <= status_request_sync;
+      status_settle <= {status_settle[0], 1'b1};
+      if (status_settle[1] && !status_request_sync) begin
+        status_fresh <= 1'b1;
+      end
     end
   end
 

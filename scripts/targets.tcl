@@ -99,11 +99,8 @@ if {[llength $lengths] == $scan_chains && [tcl::mathfunc::max {*}$lengths] - [tc
   fail "scan chains differ by more than one flip-flop"
 }
 
-# Compare the cell count with the specification's planned 32,000. The locked limits
-# say cells = 64000, twice that figure, and sign-off allows 1.5 times the
-# limit, buffers and ties aside. Only that bar fails here, to avoid
-# inventing a limit of our own.
-set planned 32000
+# Compare the cell count with the locked limit. The count is an estimate, so
+# only sign-off's bar of 1.5 times the limit, buffers and ties aside, fails.
 set limits [read [open $::env(TARGETS_LIMITS)]]
 if {![regexp -line {^cells\s*=\s*(\d+)\s*$} $limits -> locked]} {
   error "no cells entry in $::env(TARGETS_LIMITS)"
@@ -123,9 +120,7 @@ foreach inst [$block getInsts] {
 }
 set logic [expr {$cells - $buffers}]
 puts [format "targets: %d standard cells, %d without buffers and ties" $cells $logic]
-puts [format "targets: %.2f and %.2f times the specification's planned %d" \
-  [expr {double($cells) / $planned}] [expr {double($logic) / $planned}] $planned]
-puts [format "targets: %.2f and %.2f times the locked limit of %d, which is twice the planned size" \
+puts [format "targets: %.2f and %.2f times the locked limit of %d" \
   [expr {double($cells) / $locked}] [expr {double($logic) / $locked}] $locked]
 if {$logic > 1.5 * $locked} {
   fail "$logic cells without buffers and ties exceed 1.5 times the locked $locked"

@@ -1,7 +1,7 @@
 # Elblag-TRIG derivative with six 512x32 two-port SRAMs: sign-off limits, from its specification
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 64000
+cells = 32000
 
 [limits]
 ir_drop_pct = 3
