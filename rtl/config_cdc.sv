@@ -41,10 +41,12 @@ module config_cdc #(
   logic config_acknowledge_sync;
   logic load_request;
   logic load_request_sync;
-  logic load_seen;
-  logic load_seen_sync;
+  logic main_seen;
+  logic main_seen_sync;
   logic config_load;
   logic config_load_sync;
+  logic main_ready;
+  logic main_ready_sync;
   logic status_request;
   logic status_request_sync;
   logic status_acknowledge;
@@ -71,11 +73,18 @@ module config_cdc #(
     .q(load_request_sync)
   );
 
-  sync_cell u_load_seen_sync (
+  sync_cell u_main_ready_sync (
+    .clk(ring_clk),
+    .rst_n(ring_rst_n),
+    .d(main_ready),
+    .q(main_ready_sync)
+  );
+
+  sync_cell u_main_seen_sync (
     .clk(clk),
     .rst_n(rst_n),
-    .d(load_seen),
-    .q(load_seen_sync)
+    .d(main_seen),
+    .q(main_seen_sync)
   );
 
   sync_cell u_config_load_sync (
@@ -100,15 +109,23 @@ module config_cdc #(
   );
 
   // Send the configuration image from the ring side. The handshake is idle
-  // in SEND_IDLE, and in SEND_RELEASE once the acknowledge has fallen.
+  // in SEND_IDLE, and in SEND_RELEASE once the acknowledge has fallen. No
+  // image is taken while the main side is in reset, so that writes made
+  // during a main reset wait for the load.
   send_state_t config_state;
   logic [2:0]  config_wait_count;
   logic        config_pending;
+  logic        config_retake;
+  logic        config_capture;
   logic        config_transfer_clk;
   logic [CONFIG_WIDTH-1:0] config_transfer;
 
   assign config_taken = ((config_state == SEND_IDLE) || (config_state == SEND_RELEASE)) && !config_acknowledge_sync
-                        && (config_pending || load_request_sync);
+                        && main_ready_sync && (config_pending || load_request_sync);
+
+  // Take the image again when the load request arrives one cycle after it
+  assign config_retake = (config_state == SEND_ARM) && load_request_sync && !config_load;
+  assign config_capture = config_taken || config_retake;
 
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
@@ -131,8 +148,10 @@ module config_cdc #(
           end
         end
         SEND_ARM: begin
-          config_request <= 1'b1;
-          config_state <= SEND_REQUEST;
+          if (!config_retake) begin
+            config_request <= 1'b1;
+            config_state <= SEND_REQUEST;
+          end
         end
         SEND_REQUEST: begin
           if (config_acknowledge_sync) begin
@@ -154,17 +173,18 @@ module config_cdc #(
     end
   end
 
-  // Mark an image taken while the load request is seen, and return the
-  // request, so that the main side raises a new one only once the ring side
-  // has seen the previous one fall. The mark changes one cycle before the
-  // transfer's request rises and holds until the next image is taken.
+  // Mark an image taken while the load request is seen, and tell the main
+  // side whether its reset has been seen, so that it raises a new request
+  // only once the ring side has seen both signals low. The mark changes one
+  // cycle before the transfer's request rises and holds until the next image
+  // is taken.
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
-      load_seen <= 1'b0;
+      main_seen <= 1'b0;
       config_load <= 1'b0;
     end else begin
-      load_seen <= load_request_sync;
-      if (config_taken) begin
+      main_seen <= main_ready_sync || load_request_sync;
+      if (config_capture) begin
         config_load <= load_request_sync;
       end
     end
@@ -174,7 +194,7 @@ module config_cdc #(
   // so that a ring reset never changes data that the main domain is copying.
   clock_gate u_config_transfer_gate (
     .clk(ring_clk),
-    .enable(config_taken),
+    .enable(config_capture),
     .test_enable(scan_en),
     .gated_clk(config_transfer_clk)
   );
@@ -184,12 +204,12 @@ module config_cdc #(
   end
 
   // Copy the image on the synchronized request. After its reset the main
-  // side raises the load request once the ring side's copy of it reads low,
-  // and acknowledges without copying every transfer until it copies one that
-  // is marked and whose request it first sees at least LOAD_OPEN cycles after
-  // raising its own. A transfer in flight at the release, or one taken before
-  // the ring side saw the request fall, is first seen earlier, so its image
-  // is never copied.
+  // side raises the load request, and shows that it is ready, once the ring
+  // side has seen its reset. It then acknowledges without
+  // copying every transfer until it copies one that is marked and whose
+  // request it first sees at least LOAD_OPEN cycles after raising its own. A
+  // transfer in flight at the release, or one taken before the ring side saw
+  // the reset, is first seen earlier, so its image is never copied.
   logic       config_request_new;
   logic       config_copy;
   logic       config_active_clk;
@@ -207,15 +227,17 @@ module config_cdc #(
       config_copied <= 1'b0;
       load_request <= 1'b0;
       load_count <= '0;
+      main_ready <= 1'b0;
     end else begin
       config_acknowledge <= config_request_sync;
       config_copied <= config_copy;
       if (config_copy) begin
         config_loaded <= 1'b1;
         load_request <= 1'b0;
-      end else if (!load_request && !config_loaded && (load_count == 3'(LOAD_SETTLE)) && !load_seen_sync) begin
+      end else if (!load_request && !config_loaded && (load_count == 3'(LOAD_SETTLE)) && !main_seen_sync) begin
         load_request <= 1'b1;
         load_count <= '0;
+        main_ready <= 1'b1;
       end else if (!config_loaded && (load_count != 3'(load_request ? LOAD_OPEN : LOAD_SETTLE))) begin
         load_count <= load_count + 3'd1;
       end

@@ -104,7 +104,7 @@ reason = "lockup latches where a scan chain passes between the clk and ring_clk 
 # Clock-domain crossings
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_config_cdc.config_request", "u_config_cdc.config_acknowledge", "u_config_cdc.load_request", "u_config_cdc.load_seen", "u_config_cdc.config_load", "u_config_cdc.status_request", "u_config_cdc.status_acknowledge"]
+from = ["u_config_cdc.config_request", "u_config_cdc.config_acknowledge", "u_config_cdc.load_request", "u_config_cdc.main_seen", "u_config_cdc.config_load", "u_config_cdc.main_ready", "u_config_cdc.status_request", "u_config_cdc.status_acknowledge"]
 reason = "handshake requests and acknowledges between clk and ring_clk, each through a two-flop sync_cell (stage1, q)"
 
 [[crossing]]
