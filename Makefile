@@ -175,9 +175,9 @@ $(VIEWS_DIR)/views.done: $(VIEWS_DIR)/inputs.sha
 	@touch $@
 
 # The project's own sign-off checks, as make targets that fail on a miss
-SIGNOFF_CHECKS := checks test-checks test-clock-tree-bound test-check-views
+SIGNOFF_CHECKS := checks test-checks test-clock-tree-bound test-check-views reset-tests test-reset-tests
 
-# Sign-off of release 1.1: the released chain (the base and both ECO
+# Sign-off of the release: the released chain (the base and both ECO
 # revisions) and the derivative, built side by side from the checkout, each
 # on its own pinned threads, then the views check of the derivative against
 # the base. A failure of either fails the target.
@@ -299,6 +299,7 @@ include tests/trigger_path/Makefile
 include b6/b6.mk
 include b6/flow.mk
 include tests/b6/b6_tests.mk
+include tests/reset/reset_tests.mk
 
 # Continuous integration, the README's test command
 CI_CHECKS_ODB := $(call stage_odb,detail)
@@ -315,7 +316,7 @@ ci:
 	[ $$status -eq 0 ] && echo "ci: 7 passed, 0 failed"; \
 	exit $$status
 
-ci-released: ci-signoff trigger-path-test formal ci-flow ci-checks ci-eco
+ci-released: ci-signoff trigger-path-test formal ci-flow ci-checks ci-eco reset-tests test-reset-tests
 
 ci-signoff:
 	$(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage --out build/signoff/ci
