@@ -42,11 +42,13 @@ DR4   One record's last read and the next       serious    No bank is read in tw
       while timing passes on the multicycle
       path.
 DR5   After ``rst_n`` alone the main domain     serious    The main domain requests a whole image    ``main_reset`` and
-      stayed at its defaults, because the ring             after its reset. Transfer registers have  ``ring_reset`` runs, each
-      side sent an image only after a ring                 no reset, and after a reset a side        reset edge between a request
-      write. A ``ring_rst_n`` between request              raises a request only once the other      and its copy
-      and copy cleared the transfer register               side's handshake reads idle. The load
-      while the main domain copied it.                     time is stated.
+      stayed at its defaults, because the ring             after its reset and loads only one that   ``ring_reset`` runs, each
+      side sent an image only after a ring                 the ring side took after it saw the       reset edge between a request
+      write. A ``ring_rst_n`` between request              request. Transfer registers have no       and its copy, and the reset
+      and copy cleared the transfer register               reset, and after a reset a side raises a  transfer bench
+      while the main domain copied it.                     request only once the other side's
+                                                           handshake reads idle. The load time is
+                                                           stated.
 DR6   ``ring_rst_n`` released just before a     serious    Frames are separated by an idle cycle,    ``ring_reset`` and ``ring``
       frame makes the node miss the hop count              and a node executes only complete         runs
       and command, take data bytes as a header             six-word frames and waits for an idle

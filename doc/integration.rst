@@ -284,8 +284,12 @@ holds ``m_cap_tvalid``, ``trig_pulse`` and ``pt_out_valid`` at 0, ignores
 ``m_cap_tready`` and abandons a record in progress. The ring registers keep
 their values and the ring keeps working. If ``rst_n`` rises before rising
 edge 1 of ``clk``, a sample valid at rising edge 3 is the first one accepted,
-with sample index 0. The main domain then reloads its configuration from the
-ring side within 8 ``ring_clk`` periods and accepts no trigger until then.
+with sample index 0. The main domain then loads its configuration from the
+ring side and accepts no trigger until then. The load holds every ring write
+made during the reset and lands within 6 ``ring_clk`` periods of the release,
+or 9 when the reset cut a configuration transfer (interface specification,
+section Main reset). ``ring_clk`` must keep running at 20 MHz while
+``ring_rst_n`` is high.
 
 While ``ring_rst_n`` is low the node takes no ring word and drives
 ``ring_out_valid`` and ``ring_out_data`` low, and the ring registers return

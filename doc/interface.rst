@@ -160,6 +160,7 @@ Clocks and resets
 -----------------
 
 ``clk`` runs at 140 MHz and ``ring_clk`` at 20 MHz, asynchronous to each other.
+While ``ring_rst_n`` is high, ``ring_clk`` must run continuously at 20 MHz.
 In scan shift both are driven from the tester's 25 MHz clock. Each domain has
 its own reset, which is asserted asynchronously and released through a
 two-flop synchronizer in its own clock. With ``scan_mode`` at 1 the
@@ -185,9 +186,18 @@ The pass-through bus also accepts its first word at rising edge 3.
 
 After the release the main domain requests a whole configuration image from
 the ring side. Until that image has been copied, no trigger is accepted.
-The load takes at most 8 ``ring_clk`` periods (see
-`Configuration transfer`_). The trigger count and the sticky status bits start
-at 0.
+Until the first image is copied, the trigger path works with an all-zero
+configuration. Only an image that the ring side takes after it has seen this
+request counts as the load. A transfer that the reset cut may complete first,
+but no trigger is accepted with its image. Ring writes made during the reset
+are carried by the load.
+
+The load lands at most 6 ``ring_clk`` periods after ``rst_n`` rises. When a
+configuration transfer is in progress as ``rst_n`` falls, or starts less than
+3 ``ring_clk`` periods after it, the load lands at most 9 periods after
+``rst_n`` rises. After a reset shorter than 3 ``ring_clk`` periods it lands at
+most 12 periods after ``rst_n`` falls. The trigger count and the sticky status
+bits start at 0.
 
 Ring reset
 ~~~~~~~~~~
@@ -198,8 +208,12 @@ in which ``CONTROL.ENABLE`` is 0. The main domain keeps its active
 configuration, and a record that has been accepted is completed through its
 last beat, whether it is still being filled or already being drained. After
 the release, the ring side transfers its reset values to the main domain as
-a whole image, which disables the trigger.
+a whole image, which disables the trigger. While the main domain is out of
+reset, that image is copied at most 9 ``ring_clk`` periods after
+``ring_rst_n`` rises.
 
+If ``ring_rst_n`` rises before rising edge 1 of ``ring_clk``, the node leaves
+reset at rising edge 2 and samples ``ring_in`` from rising edge 3 on.
 After its release the node ignores ring words, and forwards none, until it
 has seen one cycle with ``ring_in_valid`` low. The first frame it takes is
 the one that starts after that idle cycle.
@@ -222,7 +236,7 @@ accepted sample, sample n say. Its trigger sample is sample n - L.
 An event qualifies when all of the following hold:
 
 - ``CONTROL.ENABLE`` is 1 in the active configuration,
-- the main domain has copied a configuration image since its reset,
+- the main domain has loaded a configuration image since its reset,
 - the samples from n - L - pre to n have been stored without a gap, where
   pre is the effective pre-trigger length below. After a main reset, with no
   writer hold, this means n >= pre + L, so that the record's first sample is
@@ -264,18 +278,22 @@ p mod 12.
 The writer stores every accepted sample, except when it would overwrite a
 sample of the accepted record that has not yet been read out of the buffer.
 In that case the sample is not stored, ``STATUS.WRITER_HELD`` is set, and the
-count of samples stored without a gap restarts at 0. Sample indices still
-advance. With ``m_cap_tready`` held high the writer never holds, at any legal
-record length.
+count of samples stored without a gap restarts at 0. A beat counts as read out
+once the buffer has read it, and the reads run at most 7 beats ahead of the
+beats taken on ``m_cap``. Sample indices still advance. With ``m_cap_tready``
+held high the writer never holds, at any legal record length.
 
 Capture stream
 ~~~~~~~~~~~~~~
 
-The record is drained once its last post-trigger sample has been stored. Its
-beats are samples n - L - pre to n - L + post in order. ``m_cap_tuser`` is 1
-on the trigger sample's beat and ``m_cap_tlast`` on the last beat. The drain
-delivers one beat in every cycle in which ``m_cap_tready`` is high, whatever
-the input rate was, from its first beat to its last.
+The record is drained once its last post-trigger sample has been stored.
+For an event reported with the sample accepted at edge t, the first beat is on
+the pins at most 9 ``clk`` cycles after the later of edge t + 1 and the edge
+that accepts the record's last sample. Its beats are samples n - L - pre to
+n - L + post in order. ``m_cap_tuser`` is 1 on the trigger sample's beat and
+``m_cap_tlast`` on the last beat. The drain delivers one beat in every cycle
+in which ``m_cap_tready`` is high, whatever the input rate was, from its first
+beat to its last.
 
 ``m_cap`` follows AXI4-Stream. While ``m_cap_tvalid`` is 1 and
 ``m_cap_tready`` is 0, the beat on the pins holds. ``m_cap_tready`` drives
@@ -345,7 +363,8 @@ A node handles each frame as follows.
   takes place only for a complete frame, six valid words followed by an idle
   cycle. If the idle cycle is sampled at rising edge e of ``ring_clk``, the
   register takes the new value at edge e + 1. A shorter or longer frame
-  writes nothing.
+  writes nothing. A frame of fewer than six words is forwarded in the same
+  way, and a read replaces the data words that it has.
 
 Words after the sixth pass unchanged. A frame that a reset cuts reaches the
 ring master short or not at all, and the master repeats it.
@@ -441,12 +460,15 @@ Addresses not listed read 0 and ignore writes. Unused bits read 0.
 Writing 1 to a sticky bit of ``STATUS`` clears it, and writing 0 leaves it.
 A sticky bit that is set in the same cycle as its clear arrives stays set.
 ``BUSY`` shows that a record is in progress and ``LOADED`` that the main
-domain has copied a configuration image since its reset. The status registers
+domain has loaded a configuration image since its reset. The status registers
 (``STATUS``, ``TRIGGER_COUNT``, ``TRIGGER_INDEX``) are copies that the main
 domain sends to the ring side (see `Status transfer`_), so a read shows the
-main domain's state of at most 11 ``ring_clk`` periods earlier. A cleared bit
-reads 0 at most 14 ``ring_clk`` periods after its write when no configuration
-transfer is in progress, and at most 21 when one is.
+main domain's state of at most 11 ``ring_clk`` periods earlier. During a main
+reset, and until the first status transfer after it, at most 9 ``ring_clk``
+periods after ``rst_n`` rises, the status registers show the state from before
+the reset. A cleared bit reads 0 at most 14 ``ring_clk`` periods after its
+write when no configuration transfer is in progress, and at most 21 when one
+is.
 
 A read of a configuration register returns the value written on the ring,
 even before it has reached the main domain.
@@ -462,13 +484,15 @@ main domain copies it when the synchronized request arrives and acknowledges.
 
 A transfer starts when the ring side is idle and either a ring write to a
 configuration register (or a write of 1 to a sticky bit) has taken place since
-the last transfer started, the main domain requests a load after its reset, or the ring side
-has just left its own reset. A write that arrives during a transfer goes to
-the ring register at once and is carried by the next transfer, so the main
-domain sees writes in their order, never a mixture of two images. A write
-reaches the main domain at most 3 ``ring_clk`` periods after its frame's
-write takes place when no transfer is in progress, and at most 10 when one
-is.
+the last transfer started, the main domain requests a load after its reset, or
+the ring side has just left its own reset. From at most 3 ``ring_clk`` periods
+after ``rst_n`` falls until the ring side sees the main domain's load request,
+no transfer starts, and the writes wait for the load. A write that arrives
+during a transfer goes to the ring register at once and is carried by the next
+transfer, so the main domain sees writes in their order, never a mixture of
+two images. A write reaches the main domain at most 3 ``ring_clk`` periods
+after its frame's write takes place when no transfer is in progress, and at
+most 10 when one is.
 
 A clear of a sticky bit travels with the next transfer and acts once.
 
@@ -490,12 +514,20 @@ then raises it only once the other side's handshake reads idle:
 - after ``rst_n``, the main domain waits 36 ``clk`` cycles (five
   ``ring_clk`` periods) before it looks at the status acknowledge, so that
   the ring side has finished any request that was in flight,
+- after ``rst_n``, the main domain requests the load only once the ring side
+  has seen the reset, and it acknowledges without copying every
+  configuration transfer that the ring side started before it saw the
+  request,
 - after ``ring_rst_n``, the ring side waits 4 ``ring_clk`` cycles before it
-  looks at the configuration acknowledge.
+  looks at the configuration acknowledge, and it acknowledges without
+  copying a status request that was already up at its release.
 
-A transfer that a reset cuts is either completed with the data it started
-with or not copied at all. After ``rst_n`` the main domain copies the next
-whole image, and after ``ring_rst_n`` it receives the reset values.
+After ``rst_n`` the main domain copies no configuration transfer that the
+reset cut, and it loads the next whole image. A transfer that ``ring_rst_n`` cuts is
+either completed with the data it started with or not copied at all, and the
+main domain then receives the reset values. A status transfer that either
+reset cuts is completed or not copied, and after ``ring_rst_n`` the first
+status copied is taken after the ring side's release.
 
 Requests that meet
 ------------------
@@ -509,7 +541,7 @@ Requests that meet
    * - Ring write while a configuration transfer is in progress
      - The register takes the value at once; the transfer in progress keeps
        its image; the next transfer carries the write.
-   * - Trigger event while the controller is busy
+   * - Qualified trigger event while the controller is busy
      - Dropped; ``STATUS.TRIGGER_DROPPED`` is set; no pulse, no count.
    * - Trigger event whose sample is accepted one edge before the last beat
        is taken (edge t, last beat at edge t + 1)

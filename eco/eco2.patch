@@ -36,15 +36,15 @@
 +status registers read 0 until the next status transfer brings the main
 +domain's values back.
  ``BUSY`` shows that a record is in progress and ``LOADED`` that the main
- domain has copied a configuration image since its reset. The status registers
+ domain has loaded a configuration image since its reset. The status registers
  (``STATUS``, ``TRIGGER_COUNT``, ``TRIGGER_INDEX``) are copies that the main
 @@ -511,6 +522,10 @@
         its image; the next transfer carries the write.
-    * - Trigger event while the controller is busy
+    * - Qualified trigger event while the controller is busy
       - Dropped; ``STATUS.TRIGGER_DROPPED`` is set; no pulse, no count.
-+   * - Trigger event before the busy record's last sample is stored
++   * - Qualified trigger event before the busy record's last sample is stored
 +     - Dropped; ``STATUS.TRIGGER_DROPPED`` and ``STATUS.OVERRUN`` are set.
-+   * - Trigger event reported with the busy record's last sample
++   * - Qualified trigger event reported with the busy record's last sample
 +     - Dropped; only ``STATUS.TRIGGER_DROPPED`` is set.
     * - Trigger event whose sample is accepted one edge before the last beat
         is taken (edge t, last beat at edge t + 1)
