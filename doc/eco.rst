@@ -277,14 +277,21 @@ and applies the patch. Every cell of the start database is then set
 set ``PLACED`` again, so that no start cell moves.
 
 The new cells and nets are then repaired on their own, on placement
-estimates: every net and cell of the start database is marked
+estimates for the new nets and the start database's parasitics for the
+others, which the stage reads again after the estimate so that the routed
+clock tree is timed as routed: every net and cell of the start database is
+marked
 ``dont_touch``, except the start cells on a new net, which buffering must
 reach. ``repair_design`` fixes slew, capacitance and wires over 800 um, and
 ``repair_timing`` works to a setup margin of 0.3 ns and a hold margin of
 0.2 ns (``eco/settings.tcl``). The setup margin is wide because sign-off
 extracts at maximum RC; the hold margin, because the estimate misses a new
 register's routed clock branch (with 0.05 ns, ``overrun_flag`` missed hold at
-the fast corner by 0.111 ns on run 12's base). A start cell that the repair
+the fast corner by 0.111 ns on run 12's base). On estimates alone, without
+the start parasitics, run 24's ECO 1 left ``proportional_term[0]`` 0.21 ns
+inside the hold margin, and sign-off found it 0.08 ns outside hold at the
+fast corner, because the estimates put the launching clock branch later
+than its routes do. A start cell that the repair
 resizes is put back, and the stage stops if the repair removes one. The
 overrun flag needs this step: its event comes from ``capture_ctrl`` in the
 east column and its clear from the west strip, 2.2 mm apart. On run 12's
@@ -314,9 +321,10 @@ cell, SRAMs included. Its goal ``eco_cells_changed``, the cells added plus
 the start cells moved, is at most 150.
 
 The exceptions name what the patch changes on purpose, each with a comment.
-ECO 1 lists ``hold11038``, the base's hold delay cell in front of the data
-input of ``proportional_term[5]`` in run 14, which the patch leaves without
-a load and removes (on run 13's base it removed none). ECO 2 lists
+ECO 1 lists ``hold11425`` and ``hold11436``, the base's hold delay cells in
+front of the data inputs of ``integral_term[12]`` and ``proportional_term[9]``
+in run 24, which the patch leaves without a load and removes. The base of
+each release has its own: ``hold11038`` in release 1.1. ECO 2 lists
 ``overrun_flag``, a new sink of the clk tree, and the tie cell of
 ``u_config_cdc.status_transfer[66]``, which the patch removes. The patch log
 (``build/ecoN/flow/eco/eco.log``) lists every cell that a patch removes, so

@@ -208,9 +208,17 @@ proc hold_start_design {hold} {
 }
 
 # Repair slew, capacitance, long wires, setup and hold on the new cells and nets
-# alone, timed on placement estimates. A new register can sit far from its
+# alone, timed on placement estimates for the new nets and on the start
+# parasitics for the rest. The estimates misjudge the routed clock tree: on
+# run 24's base they put proportional_term[0] 0.21 ns inside hold, where
+# sign-off found it 0.08 ns outside. A new register can sit far from its
 # inputs, as overrun_flag does from capture_ctrl.
 estimate_parasitics -placement
+suppress_message STA 1648
+suppress_message STA 1650
+read_spef $::env(ECO_START_SPEF)
+unsuppress_message STA 1648
+unsuppress_message STA 1650
 set freed [hold_start_design 1]
 set cells [llength [$block getInsts]]
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_wire_length $max_wire_length
