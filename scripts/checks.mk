@@ -27,8 +27,9 @@ FOUR_STATE_OUT ?= build/checks/four_state
 check-four-state:
 	python3 scripts/four_state.py --design $(FOUR_STATE_DESIGN) --out $(FOUR_STATE_OUT) --sram-master $(CHECK_SRAM_MASTER)
 
-# The base and its ECO revisions keep their SRAM clock pins over the clock
-# pin bound, as an open item of tb/pending; the derivative has no such row
+# The base and its ECO revisions keep three SRAM clock pins over the clock
+# pin bound, each named with its figure in an open row of tb/pending; the
+# derivative has no such row
 CHECK_SRAM_CLOCK_PINS ?= 24
 CHECK_CLOCK_OPEN_KEY ?= sram_clock_pin_edges
 
@@ -36,12 +37,21 @@ check-clock-tree:
 	python3 scripts/clock_tree.py $(CHECK_ODB) --spef-slow $(CHECK_SPEF_SLOW) --spef-typ $(CHECK_SPEF_TYP) --spef-fast $(CHECK_SPEF_FAST) \
 	  --sram-clock-pins $(CHECK_SRAM_CLOCK_PINS) --out $(CHECK_RUN)/clock_tree $(if $(CHECK_CLOCK_OPEN_KEY),--pending tb/pending --open-key $(CHECK_CLOCK_OPEN_KEY))
 
-# Without the open row, the check fails on the base's SRAM clock pins
+# Without the open row, with a row that leaves out one of the base's SRAM
+# clock pins, and with a row that holds one below its edge, the check fails
 test-clock-tree-bound:
 	@mkdir -p $(CHECK_DIR)
 	$(call expect_failure,clock_tree,clock_tree_bound,python3 scripts/clock_tree.py $(CHECK_ODB) \
 	  --spef-slow $(CHECK_SPEF_SLOW) --spef-typ $(CHECK_SPEF_TYP) --spef-fast $(CHECK_SPEF_FAST) \
 	  --out $(CHECK_DIR)/clock_tree_bound_run,g_bank\[6\].u_sram.u_macro/B_CLK has a)
+	$(call expect_failure,clock_tree,clock_tree_pending_short,python3 scripts/clock_tree.py $(CHECK_ODB) \
+	  --spef-slow $(CHECK_SPEF_SLOW) --spef-typ $(CHECK_SPEF_TYP) --spef-fast $(CHECK_SPEF_FAST) \
+	  --pending tests/cases/clock_tree_pending_short --open-key sram_clock_pin_edges \
+	  --out $(CHECK_DIR)/clock_tree_pending_short_run,clock pin u_capture_buffer.g_bank\[8\].u_sram.u_macro/B_CLK has a)
+	$(call expect_failure,clock_tree,clock_tree_pending_low,python3 scripts/clock_tree.py $(CHECK_ODB) \
+	  --spef-slow $(CHECK_SPEF_SLOW) --spef-typ $(CHECK_SPEF_TYP) --spef-fast $(CHECK_SPEF_FAST) \
+	  --pending tests/cases/clock_tree_pending_low --open-key sram_clock_pin_edges \
+	  --out $(CHECK_DIR)/clock_tree_pending_low_run,above the 300 ps that sram_clock_pin_edges holds open)
 
 check-targets:
 	python3 scripts/targets.py $(CHECK_ODB) --limits $(CHECK_LIMITS) --out $(CHECK_RUN)/targets

@@ -153,12 +153,22 @@ def main():
         for label, group in [("registers", "register"), ("SRAM pins", "sram")]:
             name, slew = figures[corner]["slews"][group]
             say(f"{corner:<6} {label:<10} {slew * 1000:>7.1f}  {name}")
-    edges = []
-    for name, slew in figures["typ"]["edges"]:
-        if slew > CLOCK_PIN_SLEW_TYP:
-            edges.append(f"clock pin {name} has a {slew * 1000:.1f} ps edge at the typical corner, "
-                         f"over {CLOCK_PIN_SLEW_TYP * 1000:.0f} ps")
+    over = {name: slew * 1000 for name, slew in figures["typ"]["edges"] if slew > CLOCK_PIN_SLEW_TYP}
     say(f"{len(figures['typ']['edges'])} clock pins over {CLOCK_PIN_SLEW_TYP * 1000:.0f} ps at the typical corner")
+
+    # Hold open only the pins that the open row names, each at its figure
+    named = open_row(args)
+    edges = []
+    for name, slew in sorted(over.items()):
+        if name not in named:
+            edges.append(f"clock pin {name} has a {slew:.1f} ps edge at the typical corner, "
+                         f"over {CLOCK_PIN_SLEW_TYP * 1000:.0f} ps")
+        elif slew > named[name] + 0.5:
+            failures.append(f"clock pin {name} has a {slew:.1f} ps edge at the typical corner, "
+                            f"above the {named[name]:g} ps that {args.open_key} holds open")
+    for name in sorted(set(named) - set(over)):
+        failures.append(f"{args.open_key} holds {name} open at {named[name]:g} ps, but its edge is within "
+                        f"{CLOCK_PIN_SLEW_TYP * 1000:.0f} ps at the typical corner")
 
     # Report each tree's structure from the first corner's session
     for clock in CLOCKS:
@@ -181,13 +191,13 @@ def main():
         failures.append(f"{unclocked} register or SRAM clock pin{'s receive' if unclocked > 1 else ' receives'} no clock")
 
     say(f"run time {time.monotonic() - start:.0f} s")
-    if edges and not failures and open_row(args):
-        for edge in edges:
-            say(edge)
-        print(f"OPEN {NAME}: {len(edges)} clock pins over the bound, listed open as {args.open_key} in {args.pending}",
-              flush=True)
-        return
     failures += edges
+    if named and not failures:
+        for name, slew in sorted(over.items()):
+            say(f"open: clock pin {name} has a {slew:.1f} ps edge at the typical corner, held open at {named[name]:g} ps")
+        print(f"OPEN {NAME}: {len(over)} clock pins over the bound, each within its figure in {args.open_key} "
+              f"in {args.pending}", flush=True)
+        return
     if failures:
         for failure in failures:
             say(failure)
@@ -198,12 +208,15 @@ def main():
 
 def open_row(args):
     if not args.pending or not args.open_key:
-        return False
+        return {}
     with open(os.path.join(ROOT, args.pending)) as handle:
         for line in handle:
             fields = line.split(None, 1)
             if len(fields) == 2 and fields[0] == args.open_key and fields[1].startswith("tool:"):
-                return True
+                named = {name: float(figure) for name, figure in re.findall(r"(\S+/\S+) (\d+(?:\.\d+)?) ps", fields[1])}
+                if not named:
+                    fail(f"row {args.open_key} in {args.pending} names no clock pin with its figure (PIN N ps)")
+                return named
     fail(f"no row {args.open_key} with a 'tool:' reason in {args.pending}")
 
 
