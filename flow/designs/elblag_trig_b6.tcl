@@ -82,10 +82,12 @@ set band_units {
 # Detailed placement
 set max_displacement {500 200}
 
-# Constant drivers: one for each group of loads within 30 um, at most four
-# SRAM pins to a group
+# Constant drivers: one for each group of loads within 30 um, and one for
+# each SRAM pin. Four SRAM pins on one tie left 59 um2 of Metal2 joined to
+# their gates below the tie's Metal3 connection, a cumulative ratio of 224
+# in the strict antenna deck (run 24).
 set tie_share_distance 30.0
-set tie_share_macro_fanout 4
+set tie_share_macro_fanout 1
 
 # Clock tree: upper levels buffered every 300 um, half the levels of the
 # base's 150 um, and a copy of a clock gate in every region where it clocks a
