@@ -258,34 +258,35 @@ the root nets of three compact gated trees (``status_copy``,
 ``status_transfer`` and one correlator advance gate), 16 loads each, into
 two groups. The stage stops if a net would need more than 8 groups.
 
-The routed trees, from the project's clock tree script on run 18's database
+The routed trees, from the project's clock tree script on run 24's database
 and hand-off parasitics (arrivals without derates, registers only):
 
 ============  =======  =====  =============  ==============  ==============
 Tree          Buffers  Gates  Buffer levels  Slow: skew,     Fast: skew,
                               to the sinks   mean (ns)       mean (ns)
 ============  =======  =====  =============  ==============  ==============
-``clk``       1,357    33     18 to 26       0.578, 3.051    0.273, 1.382
-``ring_clk``  202      2      15 to 19       0.241, 3.308    0.143, 1.380
+``clk``       1,339    33     18 to 26       0.898, 3.387    0.442, 1.563
+``ring_clk``  203      2      15 to 18       0.297, 3.323    0.112, 1.383
 ============  =======  =====  =============  ==============  ==============
 
 The buffer levels count every buffer between the port and a sink, the
 builder's delay buffers included. At the slow corner the SRAM clock pins see
-the edge 3.06 to 3.44 ns after the port, and the registers 2.81 to 3.38 ns.
-The slowest register clock edge is 67.7 ps at the typical corner, but the
-builder hung the clock pins of banks 3, 4 and 6 on one delay buffer across
-700 um of wire, and bank 6's ``B_CLK`` sees 330 ps there (403 ps at slow).
-That edge, bank 3's ``A_CLK`` (181 ps) and bank 8's ``B_CLK`` (165 ps) are
-over the 150 ps that sign-off holds register clock pins to and that this
-plan applies to every clock pin (run 20). Sign-off's clock pin slew item
-leaves the SRAM clock pins out, so the miss stands in ``tb/pending`` and the
-README as a miss of release 1.0, whose tree is frozen.
+the edge 3.28 to 3.94 ns after the port, and the registers 3.11 to 4.01 ns.
+The slowest register clock edge is 93.8 ps at the typical corner, but the
+builder drove the clock pins of bank 6 and bank 4's ``B_CLK`` from one delay
+buffer beside bank 4, about 870 um from bank 6, and both of bank 6's clock
+pins see 354 ps there (432 ps at slow). They and bank 8's ``B_CLK``
+(217 ps), on a delay buffer about 570 um away, are over the 150 ps that
+sign-off holds register clock pins to and that this plan applies to every
+clock pin. Sign-off's clock pin slew item leaves the SRAM clock pins out, so
+the three pins stand open in ``tb/pending`` with their figures and in the
+README. The ECO revisions keep the base's tree.
 
-The tree is deep, 3.05 ns of mean insertion delay at the slow corner, 43%
-of the period, and the 5% derate acts on the whole part of it that a launch
-and a capture path do not share. Run 20's trace of the earliest and latest
-register on the tree (placement estimates, slow corner) shows where the
-delay comes from:
+The tree is deep, 3.39 ns of mean insertion delay at the slow corner, 47% of
+the period (3.05 ns in release 1.1), and the 5% derate acts on the whole part
+of it that a launch and a capture path do not share. Run 20's trace of release
+1.1's tree, on its earliest and latest register (placement estimates, slow
+corner) shows where the delay comes from:
 
 - The clock enters on the west edge at mid-height, and the builder roots the
   top tree at the centre of its sinks, 1,475 um east. The root is 0.54 ns
@@ -294,8 +295,8 @@ delay comes from:
   west strip passes five of them in a row before it divides, and reaches the
   input filter's clock gate 2.1 ns after the port.
 - The builder balances each gate, region buffer and SRAM pin against the
-  latest with delay buffers. The base's tree has 143 of them, up to eight in
-  series. The path to bank 6's clock pins ends on such a chain, 700 um from
+  latest with delay buffers. That tree had 143 of them, up to eight in
+  series. The path to bank 6's clock pins ended on such a chain, 700 um from
   the macro.
 - A gated branch then has four to six more levels, and a net that the
   builder left over the fanout limit gets one more from the stage's split.
@@ -323,9 +324,9 @@ failed them by up to 1.40 ns. The clock tree stage therefore delays the
 ``ring_clk`` tree at its root until its mean insertion delay is within 0.1 ns
 of the ``clk`` tree's at the slow corner, and repairs hold with the ``shift``
 constraints as well. The match is made on placement estimates. Routed, the
-``ring_clk`` mean is 0.257 ns later than the ``clk`` mean at the slow corner
-and equal to it at the fast corner (run 18), and sign-off passes hold in
-``shift`` with +0.063 ns.
+``ring_clk`` mean is 0.064 ns earlier than the ``clk`` mean at the slow corner
+and 0.180 ns earlier at the fast corner (run 24), and sign-off passes hold in
+``shift`` with +0.076 ns.
 
 Resets and crossings
 ~~~~~~~~~~~~~~~~~~~~
@@ -347,6 +348,20 @@ copying. After a reset a side waits a quiet time before it looks at the other
 side's handshake. The main domain waits 36 ``clk`` cycles, which is five
 ``ring_clk`` periods (5 x 50 / 7.142 = 35.0, rounded up), so that a status
 request in flight has finished. The ring side waits 4 ``ring_clk`` cycles.
+
+A transfer that was taken before a reset must not be used after it as
+current. After ``rst_n`` the main side raises a load request, and a ready
+flag with it, once the ring side reports that it has seen the reset. The
+ring side takes no image while the ready flag is low, so writes made during
+the reset wait, and it marks each image taken while it sees the load
+request. The main side acknowledges every request without copying until one
+arrives that is marked and first seen at least 7 ``clk`` cycles after its
+own request rose. A transfer in flight at the release, or taken before the
+ring side saw the reset, reaches the main side earlier, so its image is
+dropped. The round trip of such a dropped transfer makes the load's worst
+case 9 ``ring_clk`` periods after the release instead of 6. After ``ring_rst_n`` the ring side
+acknowledges without copying a status request that was already up at its
+release, so the first status it shows is taken after the release.
 Every crossing has a ``set_max_delay`` of one destination period with
 ``-ignore_clock_latency``, and its hold check is cut.
 
