@@ -18,11 +18,13 @@ and the ECO revision, ``elblag_trig_eco2``, goes to the next stepping. The
 ECO revision is reached through ``elblag_trig_eco1``, which carries the first
 change alone and has its own sign-off configuration, but is not delivered.
 The changes are described in the Elblag-TRIG ECO revisions document.
-Release 1.0, commit 50193db, holds both delivered revisions, each signed off
-in run 18. Release 1.1, which adds the derivative ``elblag_trig_b6``
-(section Derivative), rebuilt both revisions to databases equal byte for
-byte to release 1.0's (runs 20 and 23), and gave their Liberty models the
-earliest clock-to-output arcs. Its commit is named in the README.
+Release 1.0, commit 50193db, holds both delivered revisions. Release 1.1
+added the derivative ``elblag_trig_b6`` (section Derivative) and gave the
+Liberty models the earliest clock-to-output arcs. Release 1.2 mends the
+configuration and status transfers after a reset of one domain, so every
+revision was laid out again: the base and its ECO revisions in runs 24 and
+25, and the derivative in run 26. Its commit is named in the README, and
+the figures below are release 1.2's unless they name another run.
 
 ================  =====================  ===================================================
 Revision          Configuration          Change against the base
@@ -175,12 +177,12 @@ Ports                           Outside   Inside    Drive or load
                                                     ``ring_clk``
 ==============================  ========  ========  ==================================
 
-``clk`` reaches the block's registers 2.81 to 3.38 ns after the edge at the
-sg13g2_buf_8 in front of its pin at the slow corner (mean 3.05 ns), and 1.27
-to 1.55 ns at the fast corner (mean 1.38 ns), without derates on the views'
-parasitics (run 18); ``ring_clk`` reaches its registers 3.14 to 3.38 ns and
-1.30 to 1.44 ns after its edge. The ECO revision's arrivals are within
-2 ps of these (run 18). Your clock tree
+``clk`` reaches the block's registers 3.11 to 4.01 ns after the edge at the
+sg13g2_buf_8 in front of its pin at the slow corner (mean 3.39 ns), and 1.42
+to 1.86 ns at the fast corner (mean 1.56 ns), without derates on the views'
+parasitics (run 25); ``ring_clk`` reaches its registers 3.15 to 3.45 ns and
+1.32 to 1.43 ns after its edge. The ECO revision's arrivals are within
+2 ps of these (run 25). Your clock tree
 must allow for this insertion delay when it balances the block against its
 neighbours.
 
@@ -190,11 +192,8 @@ the kit's SRAM Liberty with the standard cells, and read each SPEF with
 SDC. The block's SDC files serve to time the block alone. They source
 nothing and name no file, and their port delays refer to one register's
 clock pin, which stands for the mean clock arrival of its clock. That
-register is chosen from the routed clock arrivals at the typical corner. In
-run 18's views, the ``clk`` register arrives 43 ps after the mean at the
-slow corner and 5 ps before it at fast, and the ``ring_clk`` register 1 ps
-before the mean at slow and 3 ps after it at fast, without derates on the
-views' parasitics.
+register is the one whose routed clock arrival at the typical corner lies
+nearest the mean.
 
 The Liberty models are meant for planning. Each holds a setup and hold arc
 on every input and two clock-to-output arcs on every output, from the clock
@@ -259,15 +258,15 @@ TopMetal1 strap of both nets. The block routes signals on Metal1 to Metal5
 and uses TopMetal1 for its grid, and TopMetal2 above it is yours.
 
 Static IR drop is limited to 3% per rail (36 mV at the typical 1.20 V). In a
-hierarchy the drops of the levels add, so the limit is shared out. The
-block's share is the drop from its TopMetal1 pins to its cell rails and SRAM
-pins, with every TopMetal1 pin fed as a source at the power of the block's
-workload run. Its sign-off holds that share to 3%, and run 18 measured 0.11%
-(1.3 mV) at 66.3 mW in both revisions. The drop in your TopMetal2 grid,
-bumps and package up to the block's pins adds to it. If the chip holds 3%
-from bump to cell, that leaves 2.89% for your share. If your grid reaches
-only some of the straps, the block's own drop rises above what was signed
-off.
+hierarchy the drops of the levels add, so the limit is shared out. The block's
+share is the drop from its TopMetal1 pins to its cell rails and SRAM pins,
+with every TopMetal1 pin fed as a source at the power of the block's workload
+run. Its sign-off holds that share to 3%, and run 25 measured 0.15% (1.8 mV)
+at 66.4 mW in the base and 66.5 mW in the ECO revision. The drop in your
+TopMetal2 grid, bumps and package up to the block's pins adds to it. If the
+chip holds 3% from bump to cell, that leaves 2.85% for your share. If your
+grid reaches only some of the straps, the block's own drop rises above what
+was signed off.
 
 Resets
 ------
@@ -329,10 +328,13 @@ figures below are only as good as its views. Take them as estimates.
 
 The figure marked "views" was timed on run 18's routed database with the
 slow SPEF of its views and the functional SDC, and not by sign-off. On the
-nominal SPEF the same path has +4.21 ns.
+nominal SPEF the same path has +4.21 ns. These figures were not measured
+again on release 1.2, whose SRAM clock pins see the edge 3.28 to 3.94 ns
+after the port at slow (run 24) and whose worst hold at an SRAM input is
++0.106 ns at fast (run 25).
 
 =========================================  ==================================  ================================
-Figure                                     Rests on                            Run 18
+Figure                                     Rests on                            Run 18 (release 1.0)
 =========================================  ==================================  ================================
 Hold at the SRAM inputs, and the delay     SRAM Liberty hold, slow and fast    +0.215 ns slow, +0.063 ns fast
 cells in front of them                                                         (sign-off)
@@ -376,16 +378,16 @@ base's TopMetal1 straps at the same pitch and offset, across the
 derivative's width.
 
 ===========================================  ==========================  ==========================
-Figure (run 23)                              Base                        Derivative
+Figure (runs 25 and 26)                      Base                        Derivative
 ===========================================  ==========================  ==========================
 Die                                          2,952 x 1,476 um            2,746 x 1,373 um
 SRAMs                                        12 x 256x32                 6 x 512x32
-Setup slack, sign-off, slow                  +0.330 ns                   +0.522 ns
-Hold slack, sign-off, worst                  +0.063 ns                   +0.071 ns
-``clk`` mean insertion delay, slow / fast    3.051 / 1.382 ns            1.862 / 0.829 ns
-``ring_clk`` mean insertion delay, slow      3.308 ns                    2.127 ns
-Power at the workload run                    66.3 mW                     60.6 mW
-Static IR drop                               0.11%                       0.13%
+Setup slack, sign-off, slow                  +0.315 ns                   +0.585 ns
+Hold slack, sign-off, worst                  +0.076 ns                   +0.090 ns
+``clk`` mean insertion delay, slow / fast    3.387 / 1.563 ns            1.992 / 0.884 ns
+``ring_clk`` mean insertion delay, slow      3.323 ns                    2.267 ns
+Power at the workload run                    66.4 mW                     60.6 mW
+Static IR drop                               0.15%                       0.09%
 ===========================================  ==========================  ==========================
 
 Each SRAM's clock pins are driven by a buffer beside them, and every clock

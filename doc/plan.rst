@@ -911,28 +911,32 @@ Buffer levels to the sinks             18 to 26     15 to 21     8 to 14
 Slowest clock pin edge, typical (ps)   202          401          105
 =====================================  ===========  ===========  ===========
 
-Routed, on the hand-off parasitics without derates (run 23), the ``clk``
-registers spread over 0.453 ns at the slow corner with a mean of 1.862 ns,
-against the base's 0.578 ns and 3.051 ns, and over 0.179 ns at fast (mean
-0.829 ns). The SRAM clock pins arrive at 1.88 to 2.01 ns at slow, within the
-registers' spread, with edges of 23.5 ps at the typical corner, and the
-slowest register clock edge is 73.7 ps. The ``ring_clk`` mean is 0.265 ns
-later than ``clk``'s at slow, as in the base, since the two are matched on
+Routed, on the hand-off parasitics without derates (run 26), the ``clk``
+registers spread over 0.476 ns at the slow corner with a mean of 1.992 ns,
+against the base's 0.898 ns and 3.387 ns (run 24), and over 0.195 ns at fast
+(mean 0.884 ns). The SRAM clock pins arrive at 1.88 to 2.14 ns at slow,
+within the registers' spread, with edges of 23.6 ps at the typical corner,
+and the slowest register clock edge is 62.1 ps. The ``ring_clk`` mean is
+0.275 ns later than ``clk``'s at slow, since the two are matched on
 placement estimates.
 
 Ties and antennas
 ~~~~~~~~~~~~~~~~~
 
-The base has a tie cell for each of its 4,466 constant pins. The derivative
-shares them: after global placement the place stage groups the constant
-loads of each polarity within 30 um, at most 8 cell pins or 4 SRAM pins to a
-group, and keeps one tie at the group's centre (``flow/ties.tcl``). Eight
-SRAM pins on one tie had 0.44 ns edges at the fast corner, over the macro's
+The base has a tie cell for each of its 4,467 constant pins. The derivative
+shares them among standard cells: after global placement the place stage
+groups the constant loads of each polarity within 30 um, at most 8 cell pins
+to a group, and keeps one tie at the group's centre (``flow/ties.tcl``).
+Each SRAM pin keeps a tie of its own. Four SRAM pins on one tie joined their
+gates to 59 um2 of Metal2 before the route reached the tie's diffusion on
+Metal3, a cumulative ratio of 223.57 in the strict antenna deck (run 24),
+and eight on one tie had 0.44 ns edges at the fast corner, over the macro's
 0.38 ns. Ties on ports are left alone, because the scan stitch takes over
-the nets of the scan outputs' ties. The routed derivative has 733 ties for
-2,719 constant pins, the farthest 56.8 um from its tie.
+the nets of the scan outputs' ties. The routed derivative has 1,846 ties for
+2,720 constant pins (run 26).
 
 The global route stage puts antenna diodes on the routes with a ratio
 margin of 20%, as in the base, and the derivative's GDS is clean under the
-strict antenna deck (``make b6-strict-antenna``), where the base's has 8
-markers at 200.77 against 200.
+strict antenna deck (``make b6-strict-antenna``, run 26). Release 1.1's base
+had 8 markers at 200.77 against 200, and the deck was not run on release
+1.2's base.

@@ -35,6 +35,9 @@ Run                            Commit   Stage    WNS (ns)  TNS (ns)  Hold    Ove
 `21 <21_b6_floorplan.rst>`_    f8ea533  detail   +0.016    0.000     -0.659  0         --   1,574,998
 `22 <22_b6_route.rst>`_        6cd2b48  signoff  +0.522    0.000     +0.071  0         0    1,650,917
 `23 <23_release_1_1.rst>`_     9d18fdf  signoff  +0.329    0.000     +0.063  0         0    1,977,733
+`24 <24_transfers.rst>`_       f978a76  signoff  +0.315    0.000     +0.076  0         0    1,983,457
+`25 <25_release_1_2.rst>`_     e324956  signoff  +0.315    0.000     +0.076  --        0    1,984,779
+`26 <26_b6_ties.rst>`_         ed9ddba  signoff  +0.585    0.000     +0.090  0         0    1,657,566
 =============================  =======  =======  ========  ========  ======  ========  ===  ==========
 
 Run 1 gives the cells of synthesis alone, without the SRAMs. The ECO 1
@@ -90,13 +93,26 @@ global route; run 22 its routed database and sign-off without
 ``--record``, whose row gives the derivative's figures and its area at
 sign-off with the SRAMs. Run 23 is ``make signoff`` of release 1.1 on a
 clone of 9d18fdf with run 20's build folder: the released chain again
-beside the derivative; its row gives ECO 2's sign-off.
+beside the derivative; its row gives ECO 2's sign-off. Run 24 is ``make
+signoff`` of the mended transfers on a clone of f978a76 with an empty build
+folder; its row gives the base's sign-off and the base's global routing,
+since ECO 1 failed sign-off and the run was stopped. Run 25 is ``make
+signoff`` of release 1.2 on a clone of e324956 with run 24's build folder,
+which ran both ECO stages again; its row gives ECO 2's sign-off. Run 26 is
+``make b6-signoff`` of release 1.2's derivative on a clone of ed9ddba from an
+empty build folder, with a tie for each SRAM pin; its row gives the
+derivative's sign-off and its global routing.
 
 RTL freeze: the RTL was frozen at commit 1d0747b, and run 12 is the first
 whole run on it. After the freeze, an RTL change needs a reason from a
 report, a review or a failing test. Run 14 is the first run on the one
 change since, commit a922d75, whose reason is run 13's setup miss on the
 write gates.
+
+The routed base of run 24, release 1.2:
+
+.. image:: img/routed_24.png
+   :width: 720
 
 The routed design of run 14:
 
