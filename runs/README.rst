@@ -38,6 +38,7 @@ Run                            Commit   Stage    WNS (ns)  TNS (ns)  Hold    Ove
 `24 <24_transfers.rst>`_       f978a76  signoff  +0.315    0.000     +0.076  0         0    1,983,457
 `25 <25_release_1_2.rst>`_     e324956  signoff  +0.315    0.000     +0.076  --        0    1,984,779
 `26 <26_b6_ties.rst>`_         ed9ddba  signoff  +0.585    0.000     +0.090  0         0    1,657,566
+`27 <27_one_run.rst>`_         afcd99b  signoff  +0.315    0.000     +0.076  --        0    1,984,779
 =============================  =======  =======  ========  ========  ======  ========  ===  ==========
 
 Run 1 gives the cells of synthesis alone, without the SRAMs. The ECO 1
@@ -101,7 +102,9 @@ signoff`` of release 1.2 on a clone of e324956 with run 24's build folder,
 which ran both ECO stages again; its row gives ECO 2's sign-off. Run 26 is
 ``make b6-signoff`` of release 1.2's derivative on a clone of ed9ddba from an
 empty build folder, with a tie for each SRAM pin; its row gives the
-derivative's sign-off and its global routing.
+derivative's sign-off and its global routing. Run 27 is ``make signoff``
+of release 1.2's sources on a clone of afcd99b with the folders of runs 25
+and 26, in which no stage ran; its row gives ECO 2's sign-off.
 
 RTL freeze: the RTL was frozen at commit 1d0747b, and run 12 is the first
 whole run on it. After the freeze, an RTL change needs a reason from a

@@ -72,8 +72,11 @@ SIGNOFF PASS on `elblag_trig`, `elblag_trig_eco1` and `elblag_trig_eco2` in
 run 25 and on `elblag_trig_b6` in run 26, and the project's checks, the
 reset transfer bench on every revision and the views checks passed on each,
 but for the open item of the SRAM clock pins below. `tb/pending` holds that
-item alone, under the project's own key `sram_clock_pin_edges`. A single
-`make signoff` of ed9ddba was not run. Run 25 took 70 minutes and run 26 62.
+item alone, under the project's own key `sram_clock_pin_edges`. Run 25
+took 70 minutes and run 26 62. Run 27, one `make signoff` on commit afcd99b
+(release 1.2's sources, flow and checks) with the build folders of runs 25
+and 26, in which no stage was out of date, gave the same verdicts and
+figures and ended without an error in 39 minutes.
 `.ci/run` passed on a fresh clone of 90b5aae, whose sources, tests and
 checks are those of the release, with an empty HOME in 16 minutes.
 
