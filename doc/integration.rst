@@ -285,10 +285,12 @@ their values and the ring keeps working. If ``rst_n`` rises before rising
 edge 1 of ``clk``, a sample valid at rising edge 3 is the first one accepted,
 with sample index 0. The main domain then loads its configuration from the
 ring side and accepts no trigger until then. The load holds every ring write
-made during the reset and lands within 6 ``ring_clk`` periods of the release,
-or 9 when the reset cut a configuration transfer (interface specification,
-section Main reset). ``ring_clk`` must keep running at 20 MHz while
-``ring_rst_n`` is high.
+made during the reset and lands at most 6 ``ring_clk`` periods after ``rst_n``
+rises; at most 9 periods after ``rst_n`` rises when a configuration transfer
+is in progress as ``rst_n`` falls or starts less than 3 ``ring_clk`` periods
+after it; and, after a reset shorter than 3 ``ring_clk`` periods, at most 12
+periods after ``rst_n`` falls (interface specification, section Main reset).
+``ring_clk`` must keep running at 20 MHz while ``ring_rst_n`` is high.
 
 While ``ring_rst_n`` is low the node takes no ring word and drives
 ``ring_out_valid`` and ``ring_out_data`` low, and the ring registers return
