@@ -96,19 +96,22 @@ set max_displacement {500 200}
 # Constant drivers: one for each pin, as the floorplan's repair spreads them
 set tie_share_distance 0
 
-# Clock tree: upper levels buffered every 150 um. At 200 um and more, the
-# builder hung up to 32 leaf clusters of a compact gated net on one buffer.
-# A clock gate gets a copy in each region where it clocks at least 8
-# registers.
-set cts_buffer_distance 150
-set clock_gate_copy_sinks 8
+# Clock tree: upper levels buffered every 300 um, and a copy of a clock gate
+# in every region where it clocks a register, as in the derivative. At 150 um
+# the main clock's tree was 18 to 26 buffer levels deep, 3.39 ns of mean
+# insertion delay at the slow corner (run 24); at 300 um the split of clock
+# nets over the fanout limit keeps each net within it.
+set cts_buffer_distance 300
+set clock_gate_copy_sinks 1
 
 # SRAM clocks and input hold: "early" clocks the macros from their own tree,
 # hung on the clock root after the register tree is built, so that their
 # clock edge comes before the registers that launch their inputs. "delay"
 # leaves them in the register tree and lets hold repair put delay cells on
 # their inputs. "buffer" does the same behind a buffer beside each macro.
-set sram_clock_plan delay
+# Under "delay" the builder drove both clock pins of bank 6 from one delay
+# buffer about 870 um away, with 354 ps edges at the typical corner (run 24).
+set sram_clock_plan buffer
 
 # Antenna repair margin on the global routes
 set antenna_ratio_margin 20
