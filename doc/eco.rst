@@ -321,14 +321,15 @@ cell, SRAMs included. Its goal ``eco_cells_changed``, the cells added plus
 the start cells moved, is at most 150.
 
 The exceptions name what the patch changes on purpose, each with a comment.
-ECO 1 lists ``hold11425`` and ``hold11436``, the base's hold delay cells in
-front of the data inputs of ``integral_term[12]`` and ``proportional_term[9]``
-in run 24, which the patch leaves without a load and removes. The base of
-each release has its own: ``hold11038`` in release 1.1. ECO 2 lists
-``overrun_flag``, a new sink of the clk tree, and the tie cell of
-``u_config_cdc.status_transfer[66]``, which the patch removes. The patch log
-(``build/ecoN/flow/eco/eco.log``) lists every cell that a patch removes, so
-check the exceptions against it when the start database is rebuilt.
+ECO 1 lists none: on the base of release 1.3 its patch only adds cells.
+Where a base holds hold delay cells in front of the old data inputs of the
+term registers, the patch leaves them without a load and removes them, and
+the exceptions must name them (``hold11425`` and ``hold11436`` on release
+1.2's base). ECO 2 lists ``overrun_flag``, a new sink of the clk tree, and
+the tie cell of ``u_config_cdc.status_transfer[66]``, which the patch
+removes. The patch log (``build/ecoN/flow/eco/eco.log``) lists every cell
+that a patch removes, so check the exceptions against it when the start
+database is rebuilt.
 
 ``ECO_BASE_FLOW`` reaches the ECO 1 configuration as ``-D base=...``.
 ``make ci-eco`` runs the lock, design and bench checks of both

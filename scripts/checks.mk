@@ -27,31 +27,38 @@ FOUR_STATE_OUT ?= build/checks/four_state
 check-four-state:
 	python3 scripts/four_state.py --design $(FOUR_STATE_DESIGN) --out $(FOUR_STATE_OUT) --sram-master $(CHECK_SRAM_MASTER)
 
-# The base and its ECO revisions keep three SRAM clock pins over the clock
-# pin bound, each named with its figure in an open row of tb/pending; the
-# derivative has no such row
+# Every clock pin, SRAM pins included, must meet the clock pin bound. A row
+# of tb/pending named by CHECK_CLOCK_OPEN_KEY could hold named pins open at
+# their figures; no configuration has one.
 CHECK_SRAM_CLOCK_PINS ?= 24
-CHECK_CLOCK_OPEN_KEY ?= sram_clock_pin_edges
+CHECK_CLOCK_OPEN_KEY ?=
 
 check-clock-tree:
 	python3 scripts/clock_tree.py $(CHECK_ODB) --spef-slow $(CHECK_SPEF_SLOW) --spef-typ $(CHECK_SPEF_TYP) --spef-fast $(CHECK_SPEF_FAST) \
 	  --sram-clock-pins $(CHECK_SRAM_CLOCK_PINS) --out $(CHECK_RUN)/clock_tree $(if $(CHECK_CLOCK_OPEN_KEY),--pending tb/pending --open-key $(CHECK_CLOCK_OPEN_KEY))
 
-# Without the open row, with a row that leaves out one of the base's SRAM
-# clock pins, and with a row that holds one below its edge, the check fails
+# The typical parasitics with bank 6's SRAM clock nets at 100 times their
+# capacitance and resistance give both of its clock pins a slow edge. On
+# them the check must fail without an open row, with a row that leaves out
+# bank 6's B_CLK, and with a row that holds bank 6's A_CLK open below its
+# edge.
+CLOCK_SLOW_SPEF := $(CHECK_DIR)/clock_tree_slow_typ.spef
+
 test-clock-tree-bound:
 	@mkdir -p $(CHECK_DIR)
+	python3 tests/cases/clock_tree_slow_net.py $(CHECK_SPEF_TYP) $(CLOCK_SLOW_SPEF) \
+	  --instance 'u_capture_buffer.g_bank[6].u_sram.u_macro' --factor 100
 	$(call expect_failure,clock_tree,clock_tree_bound,python3 scripts/clock_tree.py $(CHECK_ODB) \
-	  --spef-slow $(CHECK_SPEF_SLOW) --spef-typ $(CHECK_SPEF_TYP) --spef-fast $(CHECK_SPEF_FAST) \
+	  --spef-slow $(CHECK_SPEF_SLOW) --spef-typ $(CLOCK_SLOW_SPEF) --spef-fast $(CHECK_SPEF_FAST) \
 	  --out $(CHECK_DIR)/clock_tree_bound_run,g_bank\[6\].u_sram.u_macro/B_CLK has a)
 	$(call expect_failure,clock_tree,clock_tree_pending_short,python3 scripts/clock_tree.py $(CHECK_ODB) \
-	  --spef-slow $(CHECK_SPEF_SLOW) --spef-typ $(CHECK_SPEF_TYP) --spef-fast $(CHECK_SPEF_FAST) \
+	  --spef-slow $(CHECK_SPEF_SLOW) --spef-typ $(CLOCK_SLOW_SPEF) --spef-fast $(CHECK_SPEF_FAST) \
 	  --pending tests/cases/clock_tree_pending_short --open-key sram_clock_pin_edges \
-	  --out $(CHECK_DIR)/clock_tree_pending_short_run,clock pin u_capture_buffer.g_bank\[8\].u_sram.u_macro/B_CLK has a)
+	  --out $(CHECK_DIR)/clock_tree_pending_short_run,clock pin u_capture_buffer.g_bank\[6\].u_sram.u_macro/B_CLK has a)
 	$(call expect_failure,clock_tree,clock_tree_pending_low,python3 scripts/clock_tree.py $(CHECK_ODB) \
-	  --spef-slow $(CHECK_SPEF_SLOW) --spef-typ $(CHECK_SPEF_TYP) --spef-fast $(CHECK_SPEF_FAST) \
+	  --spef-slow $(CHECK_SPEF_SLOW) --spef-typ $(CLOCK_SLOW_SPEF) --spef-fast $(CHECK_SPEF_FAST) \
 	  --pending tests/cases/clock_tree_pending_low --open-key sram_clock_pin_edges \
-	  --out $(CHECK_DIR)/clock_tree_pending_low_run,above the 300 ps that sram_clock_pin_edges holds open)
+	  --out $(CHECK_DIR)/clock_tree_pending_low_run,above the 151 ps that sram_clock_pin_edges holds open)
 
 check-targets:
 	python3 scripts/targets.py $(CHECK_ODB) --limits $(CHECK_LIMITS) --out $(CHECK_RUN)/targets

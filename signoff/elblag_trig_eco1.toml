@@ -15,19 +15,13 @@ gds = "build/eco1/flow/final/elblag_trig.gds"
 
 # ECO 1 only adds the rounding logic beside the carrier loop's term
 # registers and reconnects their data inputs. The patch reuses the base's
-# shifter outputs, so no start cell moves. The two start cells that it
-# removes are hold delay cells on the old data inputs of term registers,
-# which the new logic leaves without a load.
+# shifter outputs, so no start cell moves, and on the base of release 1.3
+# it removes none.
 [frozen]
 start = "$base/final/elblag_trig.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = [
-  # Removed: the hold delay cells on the old data inputs of integral_term[12]
-  # and proportional_term[9]
-  "hold11425",
-  "hold11436",
-]
-reason = "ECO 1 on the routed base keeps its ports, pins and outline, its clock tree and every placed cell, SRAMs included; hold11425 and hold11436, the base's hold delay cells in front of the data inputs of u_trigger_path.u_carrier.integral_term[12] and proportional_term[9], are left without a load when the patch reconnects those inputs, and are removed as dead"
+except = []
+reason = "ECO 1 on the routed base keeps its ports, pins and outline, its clock tree and every placed cell, SRAMs included, and only adds cells"
 
 # An ECO adds or moves at most 150 cells
 [[goal]]
