@@ -193,19 +193,19 @@ after it. The findings on the tree as a whole:
 ==  =======================================  ========  ========================================  =============================
 ID  Failing case                             Severity  Fix                                       Covered by
 ==  =======================================  ========  ========================================  =============================
-S1  Bank 6's ``B_CLK`` is over 0.40 ns at    serious   Open. The clock tree script now prints    Clock tree script (slowest
-    slow, and the plan gives no typical                the slowest SRAM clock edge at each       SRAM clock edge); runs 18
-    figure for the SRAM clock pins. The                corner: 330 ps at typical (run 18).       and 19
-    builder hung the clock pins of banks 3,            A clock buffer for each SRAM took it to
-    4 and 6 on one delay buffer across                 24 ps in run 19, but widened the
-    700 um of wire, so the pin is likely               register skew at slow from 0.58 to
-    far over 150 ps at typical.                        0.84 ns and ECO 1 on it missed setup,
-                                                       so it is not adopted.
-                                                       Meanwhile the SRAM's Liberty tables take
-                                                       the slew into its clock-to-output and
-                                                       checks, its slew limits pass, and
-                                                       sign-off holds register clock pins to
-                                                       150 ps (67 ps).
+S1  Bank 6's ``B_CLK`` is over 0.40 ns at    serious   Closed in release 1.3. The clock tree     Clock tree script (every
+    slow, and the plan gives no typical                script prints the slowest SRAM clock      clock pin within 150 ps at
+    figure for the SRAM clock pins. The                edge at each corner and fails on any      typical, ``make
+    builder hung the clock pins of banks 3,            clock pin over 150 ps at typical. The     test-clock-tree-bound``);
+    4 and 6 on one delay buffer across                 base now drives each SRAM's clock pins    run 28
+    700 um of wire, so the pin is likely               from a buffer beside the macro, with
+    far over 150 ps at typical.                        upper levels buffered every 300 um and
+                                                       a gate copy in every region with a
+                                                       register, as the derivative does: the
+                                                       slowest SRAM clock edge is 24.2 ps at
+                                                       typical, and the registers spread over
+                                                       0.720 ns at slow with a mean of
+                                                       2.270 ns (run 28).
 S2  A port register may sit up to 0.5 ns     moderate  No change. Sign-off times every port      Sign-off slack and port skew
     before its clock's mean, and with the              path on the routed tree with its          items
     clock's 5% derate on a 3 ns insertion              derates, and the plan's budget table is
@@ -333,7 +333,10 @@ builder balances each SRAM buffer against the registers with chains of delay
 buffers, and some of its delay buffers drive a whole top branch. With upper
 levels every 300 um and a gate copy in every region with a register, the
 derivative's tree spreads its ``clk`` registers over 0.453 ns at slow,
-against the base's 0.578 ns, with a mean of 1.862 ns against 3.051 ns.
+against release 1.1's base's 0.578 ns, with a mean of 1.862 ns against
+3.051 ns. The base takes the same settings in release 1.3, and its routed
+``clk`` registers spread over 0.720 ns at slow with a mean of 2.270 ns
+(run 28).
 
 What the released bench cannot check on six banks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

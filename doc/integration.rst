@@ -20,11 +20,13 @@ change alone and has its own sign-off configuration, but is not delivered.
 The changes are described in the Elblag-TRIG ECO revisions document.
 Release 1.0, commit 50193db, holds both delivered revisions. Release 1.1
 added the derivative ``elblag_trig_b6`` (section Derivative) and gave the
-Liberty models the earliest clock-to-output arcs. Release 1.2 mends the
+Liberty models the earliest clock-to-output arcs. Release 1.2 mended the
 configuration and status transfers after a reset of one domain, so every
-revision was laid out again: the base and its ECO revisions in runs 24 and
-25, and the derivative in run 26. Its commit is named in the README, and
-the figures below are release 1.2's unless they name another run.
+revision was laid out again, and release 1.3 lays out the base and its ECO
+revisions once more (run 28), with a clock buffer beside each SRAM. The
+derivative is release 1.2's (run 26). The release's commit is named in the
+README, and the figures below are run 28's for the base and the ECO
+revisions unless they name another run.
 
 ================  =====================  ===================================================
 Revision          Configuration          Change against the base
@@ -95,9 +97,17 @@ pessimistic than sign-off, by 19 to 73 ps on a setup arc and 30 to 45 ps
 earlier on an earliest output change at slow.
 
 The GDS holds the cells, the SRAMs as the kit's cells, the routing and the
-filler cells, but no metal or Activ fill. It is clean under the kit's main
-and extra DRC rules. The kit's density rules fail on the block alone (``make
-density-drc`` on run 14's GDS, which equals run 18's): the global minimum
+filler cells, but no metal or Activ fill. The GDS of both delivered
+revisions is clean under the kit's main rules (sign-off) and its extra rules
+(``make extra-drc``, ``make eco2-extra-drc``) in run 28. The kit's antenna
+deck passes, but its stricter copy (``make strict-antenna``), in which a
+gate's metal counts as unprotected until a diffusion joins its net on that
+layer or below, finds two gates over the ratio of 200 in both delivered
+revisions (run 28): an address input of bank 1's SRAM, ``B_ADDR[2]``, at
+226.44, and the data input of bank 6's write address register
+``write_address_q[2]`` at 200.39, each on a net driven by a repair buffer.
+The density rules were not run on release 1.3. They fail on the block alone
+(``make density-drc`` on run 14's GDS, which equals run 18's): the global minimum
 density of Activ, Metal1 to Metal5, TopMetal1 and TopMetal2, and the 25%
 coverage of Metal1 to Metal5 in 800 um windows. Your fill must therefore
 cover the block's area on every layer, and TopMetal2 is yours in any case.
@@ -177,12 +187,12 @@ Ports                           Outside   Inside    Drive or load
                                                     ``ring_clk``
 ==============================  ========  ========  ==================================
 
-``clk`` reaches the block's registers 3.11 to 4.01 ns after the edge at the
-sg13g2_buf_8 in front of its pin at the slow corner (mean 3.39 ns), and 1.42
-to 1.86 ns at the fast corner (mean 1.56 ns), without derates on the views'
-parasitics (run 25); ``ring_clk`` reaches its registers 3.15 to 3.45 ns and
-1.32 to 1.43 ns after its edge. The ECO revision's arrivals are within
-2 ps of these (run 25). Your clock tree
+``clk`` reaches the block's registers 1.97 to 2.69 ns after the edge at the
+sg13g2_buf_8 in front of its pin at the slow corner (mean 2.27 ns), and 0.88
+to 1.22 ns at the fast corner (mean 1.02 ns), without derates on the views'
+parasitics (run 28); ``ring_clk`` reaches its registers 2.22 to 2.49 ns and
+0.93 to 1.04 ns after its edge. The ECO revision's arrivals are within
+2 ps of these (run 28). Your clock tree
 must allow for this insertion delay when it balances the block against its
 neighbours.
 
@@ -261,8 +271,8 @@ Static IR drop is limited to 3% per rail (36 mV at the typical 1.20 V). In a
 hierarchy the drops of the levels add, so the limit is shared out. The block's
 share is the drop from its TopMetal1 pins to its cell rails and SRAM pins,
 with every TopMetal1 pin fed as a source at the power of the block's workload
-run. Its sign-off holds that share to 3%, and run 25 measured 0.15% (1.8 mV)
-at 66.4 mW in the base and 66.5 mW in the ECO revision. The drop in your
+run. Its sign-off holds that share to 3%, and run 28 measured 0.15% (1.8 mV)
+at 63.5 mW in the base and in the ECO revision. The drop in your
 TopMetal2 grid, bumps and package up to the block's pins adds to it. If the
 chip holds 3% from bump to cell, that leaves 2.85% for your share. If your
 grid reaches only some of the straps, the block's own drop rises above what
@@ -308,9 +318,9 @@ Scan
 ----
 
 The block has 8 scan chains on ``scan_in[7:0]`` and ``scan_out[7:0]``, with
-``scan_en`` and ``scan_mode``. In the base each chain holds 557 flip-flops,
-4,456 in all (run 14). In the ECO revision chain 1 holds 558, with
-``overrun_flag`` in it (run 15). Each ``scan_out`` pin is driven through a
+``scan_en`` and ``scan_mode``. In the base chains 0 to 6 hold 559
+flip-flops each and chain 7 holds 558, 4,471 in all. In the ECO revision
+chain 7 holds 559 as well, with ``overrun_flag`` in it (run 28). Each ``scan_out`` pin is driven through a
 sg13g2_buf_2. Hold ``scan_en`` and ``scan_mode`` at 0 in functional mode.
 
 To shift, set both to 1 and drive ``clk`` and ``ring_clk`` from the same
@@ -331,9 +341,9 @@ figures below are only as good as its views. Take them as estimates.
 The figure marked "views" was timed on run 18's routed database with the
 slow SPEF of its views and the functional SDC, and not by sign-off. On the
 nominal SPEF the same path has +4.21 ns. These figures were not measured
-again on release 1.2, whose SRAM clock pins see the edge 3.28 to 3.94 ns
-after the port at slow (run 24) and whose worst hold at an SRAM input is
-+0.106 ns at fast (run 25).
+again on release 1.3, whose SRAM clock pins see the edge 2.20 to 2.76 ns
+after the port at slow and whose worst hold at an SRAM input is +0.087 ns at
+fast (sign-off, run 28).
 
 =========================================  ==================================  ================================
 Figure                                     Rests on                            Run 18 (release 1.0)
@@ -380,19 +390,20 @@ base's TopMetal1 straps at the same pitch and offset, across the
 derivative's width.
 
 ===========================================  ==========================  ==========================
-Figure (runs 25 and 26)                      Base                        Derivative
+Figure (runs 28 and 26)                      Base                        Derivative
 ===========================================  ==========================  ==========================
 Die                                          2,952 x 1,476 um            2,746 x 1,373 um
 SRAMs                                        12 x 256x32                 6 x 512x32
-Setup slack, sign-off, slow                  +0.315 ns                   +0.585 ns
-Hold slack, sign-off, worst                  +0.076 ns                   +0.090 ns
-``clk`` mean insertion delay, slow / fast    3.387 / 1.563 ns            1.992 / 0.884 ns
-``ring_clk`` mean insertion delay, slow      3.323 ns                    2.267 ns
-Power at the workload run                    66.4 mW                     60.6 mW
+Setup slack, sign-off, slow                  +0.289 ns                   +0.585 ns
+Hold slack, sign-off, worst                  +0.086 ns                   +0.090 ns
+``clk`` mean insertion delay, slow / fast    2.270 / 1.023 ns            1.992 / 0.884 ns
+``ring_clk`` mean insertion delay, slow      2.405 ns                    2.267 ns
+Power at the workload run                    63.5 mW                     60.6 mW
 Static IR drop                               0.15%                       0.09%
 ===========================================  ==========================  ==========================
 
-Each SRAM's clock pins are driven by a buffer beside them, and every clock
-pin of the derivative has an edge within 150 ps at the typical corner. Its
-GDS is clean under the strict antenna deck, and it has no metal or Activ
-fill, as the base has none.
+In both, each SRAM's clock pins are driven by a buffer beside them, and
+every clock pin has an edge within 150 ps at the typical corner. The
+derivative's GDS is clean under the strict antenna deck (section
+Deliverables gives the base's two gates over it), and it has no metal or
+Activ fill, as the base has none.

@@ -228,82 +228,69 @@ registers saw arrivals from 2.79 to 5.12 ns at the slow corner (mean
 - The configuration copy gate clocked bits in the west strip, band B and the
   east column from one leaf net.
 
-The clock stage (``flow/cts.tcl``, settings in ``flow/settings/cts.tcl``)
-prepares the sinks before the tree builder runs:
+The clock stage (``flow/cts.tcl``, settings in ``flow/settings/cts.tcl``
+and the design's ``flow/designs/NAME.tcl``) prepares the sinks before the
+tree builder runs:
 
-1. Each clock gate gets a copy in every other region where it clocks at
-   least 8 registers, with the same clock, enable and test enable. The
-   regions are the west strip, the east column, and the three SRAM columns
-   of each band, about 700 um wide.
+1. Each clock gate gets a copy in every other region where it clocks a
+   register, with the same clock, enable and test enable. The regions are
+   the west strip, the east column, and the three SRAM columns of each band,
+   about 700 um wide. A register left alone in a region would otherwise stay
+   on its gate's main net, on a leaf up to 1.1 mm away. The base's tree has
+   5 copies.
 2. Every clock gate stands at the centre of its registers.
 3. The ungated registers of each clock port are split by region, and each
    group is driven by a sg13g2_buf_16 at its centre.
+4. Both clock pins of each SRAM are moved to a net of their own, driven by a
+   sg13g2_buf_4 15 um off the macro's pin edge, on the side of the logic.
 
 The tree builder then builds a top tree from the port to the clock gates, the
-region buffers and the 24 SRAM clock pins, and a tree below each gate and
-region buffer. Leaves take at most 8 registers within 60 um, for the
-Liberty's fanout limit of 8, and the upper levels have a buffer (sg13g2_buf_4,
-_8 or _16) every 150 um. At 200 um and more, the builder hung up to 32 leaf
-clusters of a compact gated net on one buffer, over the fanout limit. The
-builder balances the latency of every branch against the longest with delay
-buffers, so the gated and ungated registers and the SRAM clock pins are
-balanced against each other, and a port register is at the mean like any
-other.
+region buffers and the 12 SRAM clock buffers, and a tree below each of them.
+Leaves take at most 8 registers within 60 um, for the Liberty's fanout limit
+of 8, and the upper levels have a buffer (sg13g2_buf_4, _8 or _16) every
+300 um. The builder balances the latency of every branch against the longest
+with delay buffers, so the gated and ungated registers and the SRAM clock
+buffers are balanced against each other, and a port register is at the mean
+like any other. Each SRAM buffer is balanced as one sink, so the SRAM edge
+comes with the registers that it talks to, and its net to the two pins is a
+short one beside the macro. Left to the builder as sinks of the register
+tree, the SRAM clock pins shared delay buffers with other sinks, up to
+870 um from the macro, with edges up to 354 ps at the typical corner.
 
 Where the builder still leaves a clock net with more than 8 loads, the stage
 sorts the loads along the longer side of their spread and cuts them into
 halves by count until each group has at most 8, and drives each group from
-a sg13g2_buf_8 at its centre. In run 14 this split
-the root nets of three compact gated trees (``status_copy``,
-``status_transfer`` and one correlator advance gate), 16 loads each, into
-two groups. The stage stops if a net would need more than 8 groups.
+a sg13g2_buf_8 at its centre. With a buffer every 300 um the builder leaves
+the root nets of nine compact gated trees over the limit (16 or 32 loads,
+split into 2 or 4 groups). The stage stops if a net would need more than 8
+groups.
 
-The routed trees, from the project's clock tree script on run 24's database
+The routed trees, from the project's clock tree script on run 28's database
 and hand-off parasitics (arrivals without derates, registers only):
 
 ============  =======  =====  =============  ==============  ==============
 Tree          Buffers  Gates  Buffer levels  Slow: skew,     Fast: skew,
                               to the sinks   mean (ns)       mean (ns)
 ============  =======  =====  =============  ==============  ==============
-``clk``       1,339    33     18 to 26       0.898, 3.387    0.442, 1.563
-``ring_clk``  203      2      15 to 18       0.297, 3.323    0.112, 1.383
+``clk``       1,266    33     9 to 18        0.720, 2.270    0.343, 1.023
+``ring_clk``  194      2      10 to 13       0.267, 2.405    0.117, 1.008
 ============  =======  =====  =============  ==============  ==============
 
 The buffer levels count every buffer between the port and a sink, the
 builder's delay buffers included. At the slow corner the SRAM clock pins see
-the edge 3.28 to 3.94 ns after the port, and the registers 3.11 to 4.01 ns.
-The slowest register clock edge is 93.8 ps at the typical corner, but the
-builder drove the clock pins of bank 6 and bank 4's ``B_CLK`` from one delay
-buffer beside bank 4, about 870 um from bank 6, and both of bank 6's clock
-pins see 354 ps there (432 ps at slow). They and bank 8's ``B_CLK``
-(217 ps), on a delay buffer about 570 um away, are over the 150 ps that
-sign-off holds register clock pins to and that this plan applies to every
-clock pin. Sign-off's clock pin slew item leaves the SRAM clock pins out, so
-the three pins stand open in ``tb/pending`` with their figures and in the
-README. The ECO revisions keep the base's tree.
+the edge 2.20 to 2.76 ns after the port, and the registers 1.97 to 2.69 ns.
+Every clock pin meets the 150 ps that sign-off holds register clock pins to
+and that this plan applies to every clock pin: at the typical corner the
+slowest SRAM clock pin edge is 24.2 ps and the slowest register clock edge
+74.3 ps. The ECO revisions keep the base's tree.
 
-The tree is deep, 3.39 ns of mean insertion delay at the slow corner, 47% of
-the period (3.05 ns in release 1.1), and the 5% derate acts on the whole part
-of it that a launch and a capture path do not share. Run 20's trace of release
-1.1's tree, on its earliest and latest register (placement estimates, slow
-corner) shows where the delay comes from:
-
-- The clock enters on the west edge at mid-height, and the builder roots the
-  top tree at the centre of its sinks, 1,475 um east. The root is 0.54 ns
-  after the port.
-- The upper levels have a sg13g2_buf_16 every 150 um. A branch back to the
-  west strip passes five of them in a row before it divides, and reaches the
-  input filter's clock gate 2.1 ns after the port.
-- The builder balances each gate, region buffer and SRAM pin against the
-  latest with delay buffers. That tree had 143 of them, up to eight in
-  series. The path to bank 6's clock pins ended on such a chain, 700 um from
-  the macro.
-- A gated branch then has four to six more levels, and a net that the
-  builder left over the fanout limit gets one more from the stage's split.
-
-Routed, the registers see 18 to 26 buffer levels. The derivative's tree
-halves the levels with a buffer every 300 um and hangs each SRAM on a buffer
-of its own (section Derivative with six 512x32 SRAMs).
+The mean insertion delay of the registers, 2.27 ns at the slow corner, is
+32% of the period, and the 5% derate acts on the whole part of it that a
+launch and a capture path do not share. With a buffer every 150 um the same
+placement gave 18 to 26 buffer levels and 3.39 ns: the clock enters on the
+west edge at mid-height, the builder roots the top tree at the centre of its
+sinks, about 1,475 um east, and a branch back to the west strip passed five
+sg13g2_buf_16 in a row before it divided.
 
 The builder balances on its own estimate of the wires. On the global routes
 of run 13 the main clock's registers spread from 2.77 to 3.52 ns at the slow
@@ -324,9 +311,9 @@ failed them by up to 1.40 ns. The clock tree stage therefore delays the
 ``ring_clk`` tree at its root until its mean insertion delay is within 0.1 ns
 of the ``clk`` tree's at the slow corner, and repairs hold with the ``shift``
 constraints as well. The match is made on placement estimates. Routed, the
-``ring_clk`` mean is 0.064 ns earlier than the ``clk`` mean at the slow corner
-and 0.180 ns earlier at the fast corner (run 24), and sign-off passes hold in
-``shift`` with +0.076 ns.
+``ring_clk`` mean is 0.135 ns later than the ``clk`` mean at the slow corner
+and 0.015 ns earlier at the fast corner (run 28), and sign-off passes hold in
+``shift`` with +0.086 ns.
 
 Resets and crossings
 ~~~~~~~~~~~~~~~~~~~~
@@ -875,45 +862,37 @@ Clock tree
 
 Every clock pin, the twelve SRAM clock pins included, is held to a 150 ps
 edge at the typical corner, and the tree aims at a few hundred picoseconds
-of skew and a mean insertion delay well under the base's 3.05 ns. The
-derivative's settings change three things against the base:
-
-- The upper levels are buffered every 300 um in place of 150 um, which
-  halves the buffers in series between the port and the clock gates.
-- A clock gate gets a copy in every region where it clocks a register. On
-  the first tree a register that stood alone in a region stayed on its
-  gate's main net and hung on a leaf 1.1 mm away, with a 400 ps edge.
-- Each SRAM's two clock pins are moved to a net of their own, driven by a
-  sg13g2_buf_4 15 um off the macro's pin edge, before the tree builder runs.
-  The builder balances the buffer's input against the registers with its
-  own delay buffers, so the SRAM edge comes with the registers it talks to.
-
-Run 22 traced the first tree, built with 150 um and the base's gate copies,
-on placement estimates at the slow corner. The latest register was that
-lone configuration bit (2.99 ns), the earliest a write port register of
-bank 2 (2.53 ns). The builder put each SRAM buffer at the end of a chain of
-five to eight delay buffers, and some of its delay buffers drive a top
-branch (one before ``clkbuf_1_1_0_clk``, which feeds half the tree), so a
-delay meant for one sink also delays every register below that branch.
+of skew and a short mean insertion delay. The derivative's tree is built as
+the base's (section Clock trees), with the same settings: upper levels
+buffered every 300 um, a copy of a clock gate in every region where it
+clocks a register, and a sg13g2_buf_4 beside each SRAM's clock pins. The
+derivative took these settings first. Run 22 traced its first tree, built
+with 150 um, the release 1.1 base's gate copies and a buffer at each SRAM,
+on placement estimates at the slow corner. The latest register was a
+configuration bit that stood alone in a region and hung on its gate's leaf
+1.1 mm away (2.99 ns, with a 400 ps edge), the earliest a write port
+register of bank 2 (2.53 ns). The builder put each SRAM buffer at the end of
+a chain of five to eight delay buffers, and some of its delay buffers drive
+a top branch (one before ``clkbuf_1_1_0_clk``, which feeds half the tree),
+so a delay meant for one sink also delays every register below that branch.
 That is the way in which buffers at the SRAMs can widen the register
-spread, as in run 19 on the base, whose database was not kept, so its
-cause is not shown there. With the three changes the tree of run 22 has 35
-delay buffers against the first tree's 50 and the base's 143:
+spread. With the three settings the tree of run 22 has 35 delay buffers
+against the first tree's 50:
 
-=====================================  ===========  ===========  ===========
-Placement estimates, slow corner       Base, run    Derivative,  Derivative,
-                                       20           first tree   run 22
-=====================================  ===========  ===========  ===========
-``clk`` registers, mean (ns)           3.21         2.71         2.17
-``clk`` registers, skew (ns)           0.412        0.455        0.388
-SRAM clock pins, mean (ns)             3.30         2.82         2.21
-Buffer levels to the sinks             18 to 26     15 to 21     8 to 14
-Slowest clock pin edge, typical (ps)   202          401          105
-=====================================  ===========  ===========  ===========
+=====================================  ===========  ===========
+Placement estimates, slow corner       Derivative,  Derivative,
+                                       first tree   run 22
+=====================================  ===========  ===========
+``clk`` registers, mean (ns)           2.71         2.17
+``clk`` registers, skew (ns)           0.455        0.388
+SRAM clock pins, mean (ns)             2.82         2.21
+Buffer levels to the sinks             15 to 21     8 to 14
+Slowest clock pin edge, typical (ps)   401          105
+=====================================  ===========  ===========
 
 Routed, on the hand-off parasitics without derates (run 26), the ``clk``
 registers spread over 0.476 ns at the slow corner with a mean of 1.992 ns,
-against the base's 0.898 ns and 3.387 ns (run 24), and over 0.195 ns at fast
+against the base's 0.720 ns and 2.270 ns (run 28), and over 0.195 ns at fast
 (mean 0.884 ns). The SRAM clock pins arrive at 1.88 to 2.14 ns at slow,
 within the registers' spread, with edges of 23.6 ps at the typical corner,
 and the slowest register clock edge is 62.1 ps. The ``ring_clk`` mean is
@@ -937,6 +916,8 @@ the nets of the scan outputs' ties. The routed derivative has 1,846 ties for
 
 The global route stage puts antenna diodes on the routes with a ratio
 margin of 20%, as in the base, and the derivative's GDS is clean under the
-strict antenna deck (``make b6-strict-antenna``, run 26). Release 1.1's base
-had 8 markers at 200.77 against 200, and the deck was not run on release
-1.2's base.
+strict antenna deck (``make b6-strict-antenna``, run 26). The base's GDS of
+run 28 is not: the deck finds two gates over 200, an input gate of bank 1's
+SRAM under its ``B_ADDR[2]`` pin at 226.44 and the D input of bank 6's
+``write_address_q[2]`` at 200.39, each on a net that a repair buffer drives
+over a long wire.

@@ -39,6 +39,7 @@ Run                            Commit   Stage    WNS (ns)  TNS (ns)  Hold    Ove
 `25 <25_release_1_2.rst>`_     e324956  signoff  +0.315    0.000     +0.076  --        0    1,984,779
 `26 <26_b6_ties.rst>`_         ed9ddba  signoff  +0.585    0.000     +0.090  0         0    1,657,566
 `27 <27_one_run.rst>`_         afcd99b  signoff  +0.315    0.000     +0.076  --        0    1,984,779
+`28 <28_sram_clocks.rst>`_     6b238c9  signoff  +0.289    0.000     +0.086  0         0    1,969,549
 =============================  =======  =======  ========  ========  ======  ========  ===  ==========
 
 Run 1 gives the cells of synthesis alone, without the SRAMs. The ECO 1
@@ -104,7 +105,16 @@ which ran both ECO stages again; its row gives ECO 2's sign-off. Run 26 is
 empty build folder, with a tie for each SRAM pin; its row gives the
 derivative's sign-off and its global routing. Run 27 is ``make signoff``
 of release 1.2's sources on a clone of afcd99b with the folders of runs 25
-and 26, in which no stage ran; its row gives ECO 2's sign-off.
+and 26, in which no stage ran; its row gives ECO 2's sign-off. Run 28
+built release 1.3's base and ECO revisions with the flow of 4e2cdbb, with
+the folders of runs 24 and 26 copied in, and ran ``make signoff`` on a clone
+of 6b238c9, in which no stage ran; its row gives the base's sign-off and
+global routing, and its area the base's cells with the SRAMs.
+
+The routed base of run 28, release 1.3:
+
+.. image:: img/routed_28.png
+   :width: 720
 
 RTL freeze: the RTL was frozen at commit 1d0747b, and run 12 is the first
 whole run on it. After the freeze, an RTL change needs a reason from a

@@ -19,92 +19,94 @@ filter's terms to nearest, and `elblag_trig_eco2` adds the sticky
 `STATUS.OVERRUN` flag on top. The base and `elblag_trig_eco2` are
 delivered. The derivative `elblag_trig_b6` is a block of its own for the
 next ASIC: the ECO revision's function with the buffer in six 512x32 SRAMs,
-on a die 13% smaller. Release 1.2 mends the configuration and status
-transfers after a reset of one domain in all four, so each was laid out
-again: the base and the derivative from their RTL, and both ECOs on the new
-base.
+on a die 13% smaller. Release 1.2 mended the configuration and status
+transfers after a reset of one domain in all four. Release 1.3 lays out the
+base again with a clock buffer beside each SRAM, and both ECOs on the new
+base; the derivative is release 1.2's.
 
-<img src="runs/img/routed_24.png" alt="Routed layout of the base, run 24" width="600">
+<img src="runs/img/routed_28.png" alt="Routed layout of the base, run 28" width="600">
 
 ## Targets and results
 
-Every figure below is from run 25 (base and ECO revisions) or run 26
-(derivative) unless the last column names another run. Run 24 built the
-mended design from an empty build folder. Run 25, `make signoff` on commit
-e324956 with run 24's build folder, ran ECO 1 and ECO 2 again after the
-repair of the ECO stage's timing and signed off the base and both ECO
-revisions. Run 26, `make b6-signoff` on commit ed9ddba from an empty build
-folder, built and signed off the derivative with a tie for each SRAM pin.
+Every figure below is from run 28 (base and ECO revisions) or run 26
+(derivative) unless the last column names another run. Run 28 built the
+base and both ECO revisions with the new clock settings and ran `make
+signoff` on commit 6b238c9, which signed off all four configurations. Run
+26, `make b6-signoff` on commit ed9ddba from an empty build folder, built
+and signed off the derivative, whose database run 28 reused unchanged.
 
 | Target | Bar and its source | Base, `elblag_trig` | ECO revision, `elblag_trig_eco2` | Derivative, `elblag_trig_b6` | Run |
 |---|---|---|---|---|---|
-| Main clock setup, slow corner, OCV | 7.142 ns (140 MHz), WNS >= 0 (specification) | +0.315 ns | +0.315 ns | +0.585 ns | 25, 26 |
-| Hold, every mode and corner | >= 0 (specification) | +0.076 ns (fast) | +0.076 ns (fast) | +0.090 ns (fast, shift) | 25, 26 |
-| Port skew | 0.5 ns in func, 1.2 ns in shift (sign-off) | 0.239 ns | 0.239 ns | 0.237 ns | 25, 26 |
-| Register clock pin slew, typical | 150 ps (sign-off) | 90 ps | 90 ps | 60 ps | 25, 26 |
-| SRAM clock pin slew, typical | 150 ps, the register bound, which the plan applies to every clock pin (sign-off leaves SRAM pins out) | **354 ps** (bank 6 `A_CLK` and `B_CLK`), **217 ps** (bank 8 `B_CLK`), a miss | the same, within 0.1 ps | 24 ps | 25, 26 |
-| `clk` skew and mean insertion delay, registers | a few hundred ps of skew as the aim (plan) | 0.898 ns, 3.387 ns at slow; 0.442 ns, 1.563 ns at fast | the base's tree | 0.476 ns, 1.992 ns at slow; 0.195 ns, 0.884 ns at fast | 24, 26 |
-| `ring_clk` skew and mean insertion delay | none set | 0.297 ns, 3.323 ns at slow | the base's tree | 0.115 ns, 2.267 ns at slow | 24, 26 |
-| Carrier loop stage slack for ECO 1, slow, OCV | >= 2.5 ns in the base (plan) | 3.129 ns on the nominal extraction | 0.287 ns after the rounding | built in | 25 |
-| ECO cells added and moved | at most 150 for each ECO (specification) | -- | ECO 1: 110 added, 0 moved; ECO 2: 7 added, 0 moved | -- | 25 |
-| Scan | 8 balanced chains (specification) | 7 chains of 559 and one of 558 | 8 chains of 559 | one chain of 529 and 7 of 528 | 25, 26 |
-| Throughput | 1000 samples per kcycle (sign-off goal) | 1000 | 1000 | 1000 | 25, 26 (bench) |
+| Main clock setup, slow corner, OCV | 7.142 ns (140 MHz), WNS >= 0 (specification) | +0.289 ns | +0.289 ns | +0.585 ns | 28, 26 |
+| Hold, every mode and corner | >= 0 (specification) | +0.086 ns (fast, shift) | +0.086 ns (fast, shift) | +0.090 ns (fast, shift) | 28, 26 |
+| Port skew | 0.5 ns in func, 1.2 ns in shift (sign-off) | 0.204 ns | 0.204 ns | 0.237 ns | 28, 26 |
+| Register clock pin slew, typical | 150 ps (sign-off) | 72 ps | 72 ps | 60 ps | 28, 26 |
+| SRAM clock pin slew, typical | 150 ps, the register bound, which the plan applies to every clock pin (sign-off leaves SRAM pins out; the project's clock tree script holds them) | 24 ps | 24 ps | 24 ps | 28, 26 |
+| `clk` skew and mean insertion delay, registers | a few hundred ps of skew as the aim (plan) | 0.720 ns, 2.270 ns at slow; 0.343 ns, 1.023 ns at fast | the base's tree | 0.476 ns, 1.992 ns at slow; 0.195 ns, 0.884 ns at fast | 28, 26 |
+| `ring_clk` skew and mean insertion delay | none set | 0.267 ns, 2.405 ns at slow | the base's tree | 0.115 ns, 2.267 ns at slow | 28, 26 |
+| Carrier loop stage slack for ECO 1, slow, OCV | >= 2.5 ns in the base (plan) | 3.129 ns on the nominal extraction | 0.287 ns after the rounding | built in | 28 |
+| ECO cells added and moved | at most 150 for each ECO (specification) | -- | ECO 1: 97 added, 0 moved; ECO 2: 7 added, 0 moved | -- | 28 |
+| Scan | 8 balanced chains (specification) | 7 chains of 559 and one of 558 | 8 chains of 559 | one chain of 529 and 7 of 528 | 28, 26 |
+| Throughput | 1000 samples per kcycle (sign-off goal) | 1000 | 1000 | 1000 | 28, 26 (bench) |
 | Carrier loop, new phase | within 9 cycles (specification) | 7 cycles | 7 cycles | 7 cycles | by design (trigger path specification, Advance and latency), matched by the trigger path unit test |
 | Timing loop, new interval | within 12 cycles (specification) | 8 cycles | 8 cycles | 8 cycles | as above |
-| Cells | about 32,000, an estimate (specification; locked limit 32000, sign-off's bar 1.5 times it) | 42,716 after synthesis | 42,789 after synthesis | 42,076 after synthesis, 1,846 ties against the base's 4,467 | 25, 26 |
-| Utilization | 45% (specification) | 46.8% routed | 46.8% routed | 45.3% routed | 25, 26 |
-| Outline | 2:1, long edges north and south (specification) | 2,952 x 1,476 um | the same | 2,746 x 1,373 um, pins at the base's places | 25, 26 |
-| Static IR drop | at most 3% per rail (specification) | 0.15% at 66.4 mW | 0.15% at 66.5 mW | 0.09% at 60.6 mW | 25, 26 |
-| DRC, LVS | clean (specification) | clean; extra rules not run | clean; extra rules not run | clean; extra rules not run | 25, 26 |
-| Strict antenna deck | ratio 200 | not run | not run | clean (12 markers in run 24, before each SRAM pin had its own tie) | 26 |
-| Coverage | 90% of lines and branches (sign-off) | 98.5% lines, 97.1% branches | 98.6%, 97.1% | 98.6%, 97.1% | 25, 26 |
-| Mutants | 85% caught, 70% in control (sign-off) | 28 of 30, 20 of 20 in control | 28 of 30, 20 of 20 | 29 of 30, 20 of 20 | 25, 26 |
-| Load after a main reset | 6 `ring_clk` periods, 9 after a cut transfer, 12 from the fall after a short reset (specification) | 4.97, 8.40 and 11.09 periods at worst | the same | the same | 25 (reset transfer bench, 8 seeds) |
+| Cells | about 32,000, an estimate (specification; locked limit 32000, sign-off's bar 1.5 times it) | 42,716 after synthesis | 42,789 after synthesis | 42,076 after synthesis, 1,846 ties against the base's 4,467 | 28, 26 |
+| Utilization | 45% (specification) | 46.5% routed | 46.5% routed | 45.3% routed | 28, 26 |
+| Outline | 2:1, long edges north and south (specification) | 2,952 x 1,476 um | the same | 2,746 x 1,373 um, pins at the base's places | 28, 26 |
+| Static IR drop | at most 3% per rail (specification) | 0.15% at 63.5 mW | 0.15% at 63.5 mW | 0.09% at 60.6 mW | 28, 26 |
+| DRC, LVS | clean (specification) | clean, extra rules too | clean, extra rules too | clean; extra rules not run | 28, 26 |
+| Strict antenna deck | ratio 200 | **22 markers on two gates**, at 226.44 (bank 1 SRAM input under `B_ADDR[2]`) and 200.39 (bank 6's `write_address_q[2]` D input) | the same 22 markers | clean | 28, 26 |
+| Coverage | 90% of lines and branches (sign-off) | 98.5% lines, 97.1% branches | 98.6%, 97.1% | 98.6%, 97.1% | 28, 26 |
+| Mutants | 85% caught, 70% in control (sign-off) | 28 of 30, 20 of 20 in control | 28 of 30, 20 of 20 | 29 of 30, 20 of 20 | 28, 26 |
+| Load after a main reset | 6 `ring_clk` periods, 9 after a cut transfer, 12 from the fall after a short reset (specification) | 4.97, 8.40 and 11.09 periods at worst | the same | the same | 28 (reset transfer bench, 8 seeds) |
 
 ## Status
 
-Release 1.2 is commit ed9ddba: its sources and flow are those of that
-commit, and the commits after it change only records and documents. Run 25
-signed off the base and both ECO revisions on commit e324956, whose
-sources, flow and checks are ed9ddba's but for the derivative's tie
-setting, and run 26 the derivative on ed9ddba. The sign-off command gave
-SIGNOFF PASS on `elblag_trig`, `elblag_trig_eco1` and `elblag_trig_eco2` in
-run 25 and on `elblag_trig_b6` in run 26, and the project's checks, the
-reset transfer bench on every revision and the views checks passed on each,
-but for the open item of the SRAM clock pins below. `tb/pending` holds that
-item alone, under the project's own key `sram_clock_pin_edges`. Run 25
-took 70 minutes and run 26 62. Run 27, one `make signoff` on commit afcd99b
-(release 1.2's sources, flow and checks) with the build folders of runs 25
-and 26, in which no stage was out of date, gave the same verdicts and
-figures and ended without an error in 39 minutes.
-`.ci/run` passed on a fresh clone of 90b5aae, whose sources, tests and
-checks are those of the release, with an empty HOME in 16 minutes.
+Release 1.3 is commit 6b238c9: its sources and flow are those of that
+commit, and the commits after it change only records and documents. Run 28
+built the base and both ECO revisions with the flow of commit 4e2cdbb,
+which 6b238c9 leaves unchanged, and ran `make signoff` on 6b238c9 with
+those stages and run 26's derivative, in which no stage was out of date.
+The sign-off command gave SIGNOFF PASS on `elblag_trig`,
+`elblag_trig_eco1`, `elblag_trig_eco2` and `elblag_trig_b6`, and the
+project's checks, the reset transfer bench on every revision, the strict
+antenna deck on the derivative and the views checks passed on each, with
+no item held open (the project has no `tb/pending` or `signoff/pending`).
+The flow took 80 minutes and `make signoff` 40. The new base needs no ECO script or patch of its own: ECO 1 and ECO 2
+run unchanged on it, and ECO 1 removes no start cell.
 
-Release 1.1 is commit 9d18fdf and release 1.0 commit 50193db. `make
-signoff` at either commit rebuilds its databases with that commit's ECO
-scripts and patches. Their configuration and status transfers use an image
-taken before a reset as current, which release 1.2 mends (interface
-specification, sections Main reset and Resets during a transfer).
+Release 1.2 is commit ed9ddba, release 1.1 commit 9d18fdf and release 1.0
+commit 50193db. `make signoff` at any of them rebuilds its databases with
+that commit's flow, ECO scripts and patches. The base of release 1.2 clocks
+its SRAMs from the register tree, and three of its SRAM clock pins are over
+150 ps at the typical corner (bank 6's `A_CLK` and `B_CLK` at 354 ps, bank
+8's `B_CLK` at 217 ps), which its `tb/pending` holds open. Releases 1.0 and
+1.1 use an image taken before a reset as current in their configuration and
+status transfers, which release 1.2 mends (interface specification,
+sections Main reset and Resets during a transfer).
 
 The derivative's outline, 2,746 x 1,373 um (3,770,258 um2), is fixed at its
 RTL freeze, commit 1ed660e, from the measured cells (implementation plan,
 section Derivative with six 512x32 SRAMs). Its locked limits do not hold
 the outline yet.
 
+Sign-off's `clocks` tree item counts 4,499 clock pins in the base and its
+slew item 4,475 (4,241 and 4,229 in the derivative), so its clock pin slew
+check leaves the 24 SRAM clock pins out. The project's clock tree script
+holds every clock pin, SRAM pins included, to 150 ps at the typical corner
+and stands in for it; it passes on all four configurations.
+
 Open items:
 
-- **SRAM clock pins of the base and the ECO revisions.** The tree builder
-  drove both clock pins of bank 6 from one delay buffer beside bank 4, about
-  870 um away, so they see 354 ps at the typical corner (432 ps at slow), and
-  bank 8's `B_CLK` 217 ps, against the 150 ps that sign-off holds the
-  register clock pins to. Sign-off's `clocks` tree item counts 4,499 clock
-  pins and its slew item 4,475, so its slew check leaves the 24 SRAM clock
-  pins out (run 24, and 4,241 against 4,229 on the derivative). The three
-  pins stand in `tb/pending` with a reason that starts with 'tool:' and
-  their figures, and the project's clock tree script, which holds every
-  clock pin to the bound, fails on any other pin over it or on a named pin
-  above its figure. The derivative meets the bound with a buffer beside each
-  SRAM.
+- **Strict antenna deck on the base and the ECO revisions.** The kit's
+  antenna deck and sign-off's antenna item pass, but the stricter copy of
+  the deck (`make strict-antenna`) finds 22 markers on two gates in run 28's
+  base and ECO 2 (not run on ECO 1): an input gate of bank 1's SRAM under
+  its `B_ADDR[2]` pin at a cumulative ratio of 226.44 from Metal2 up, and
+  the D input of bank 6's `write_address_q[2]` at 200.39 from Metal3 up,
+  against 200. Both nets are driven by a buffer that the flow's repair put
+  on a long wire. The deck was not run on release 1.2's base; release 1.1's
+  had 8 markers at 200.77. The derivative is clean.
 - Sign-off's mutants leave a survivor in the mended transfers on every
   configuration: the reset of the output flop of `u_load_request_sync`, the
   ring side's synchronizer of the load request, removed. The released bench
@@ -117,20 +119,19 @@ Open items:
   `ring_clk` period past its bound, and its `main_reset_load` test, with no
   write during the reset, passes on release 1.1's transfers, because the
   image is then the same (tb/README.rst, section Reset transfer bench).
-- Utilization is 46.8% routed in the base against 45%. The outline was fixed
+- Utilization is 46.5% routed in the base against 45%. The outline was fixed
   at RTL freeze at 45.8% by the plan's formula, and the locked die area
   keeps it.
-- The kit's extra DRC rules and its density rules were not run on release
-  1.2, nor the strict antenna deck on its base and ECO revisions (release
-  1.1's base had 8 markers at 200.77 against 200, run 17). The GDS has no
-  metal or Activ fill, and on release 1.1 the density rules failed on the
-  block alone (run 18), so the chip's fill must cover it.
+- The kit's density rules were not run on release 1.3, nor its extra DRC
+  rules on ECO 1. The GDS has no metal or Activ fill, and on release 1.1 the
+  density rules failed on the block alone (run 18), so the chip's fill must
+  cover it.
 - The hand-off models time the standard cells with the kit's Liberty,
   revision 0.1.4, and sign-off with the flow platform's copy, revision
   0.1.3, whose cells are faster, so the models are the more pessimistic
   (run 23's record).
 - `ring_clk` is matched to `clk` on placement estimates at the slow corner.
-  Routed, its mean is 0.064 ns earlier than `clk`'s at slow in the base.
+  Routed, its mean is 0.135 ns later than `clk`'s at slow in the base.
   Scan shift passes hold at sign-off.
 - The first pass-through stage is gated on `pt_in_valid`, which puts an
   input pin on a clock gate's enable.
