@@ -63,7 +63,7 @@ $(SYNTH_V): $(FLOW_DIR)/synth/inputs.sha
 	$(call run_stage,synth,$(YOSYS) -c flow/synth.tcl)
 
 # Floorplan, SRAMs and pins
-$(FLOW_DIR)/floorplan/inputs.sha: $(SYNTH_V) flow/floorplan.tcl flow/settings/floorplan.tcl $(FLOW_COMMON) FORCE
+$(FLOW_DIR)/floorplan/inputs.sha: $(SYNTH_V) flow/floorplan.tcl flow/antenna_lef.py flow/settings/floorplan.tcl $(FLOW_COMMON) FORCE
 	$(stamp)
 
 $(call stage_odb,floorplan): $(FLOW_DIR)/floorplan/inputs.sha

@@ -2,9 +2,25 @@
 source flow/load.tcl
 source flow/settings/floorplan.tcl
 
+# The technology, then the cells and the SRAM with the antenna model that
+# the settings name
 read_lef $tech_lef
-read_lef $cell_lef
-read_lef $sram_lef
+if {$antenna_model eq "folded"} {
+  file mkdir $out/lef
+  set lefs {}
+  foreach lef [list $cell_lef $sram_lef] {
+    set copy $out/lef/[file tail $lef]
+    exec python3 flow/antenna_lef.py $tech_lef $lef $copy $antenna_model_margin >@ stdout 2>@ stderr
+    lappend lefs $copy
+  }
+} elseif {$antenna_model eq "kit"} {
+  set lefs [list $cell_lef $sram_lef]
+} else {
+  error "floorplan: antenna_model is $antenna_model, not folded or kit"
+}
+foreach lef $lefs {
+  read_lef $lef
+}
 read_verilog $out/synth/$design.synth.v
 link_design $design
 read_constraints

@@ -9,6 +9,16 @@ set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set tech_lef $platform/lef/sg13g2_tech.lef
 set cell_lef $platform/lef/sg13g2_stdcell.lef
 
+# Antenna model of the cells and SRAMs. OpenROAD's antenna checks count only
+# the routed metal on a gate's net, where the kit's antenna deck also counts
+# the metal inside the cell or macro that joins the gate (up to a ratio of 85
+# at an SRAM address pin). The floorplan therefore reads run-time copies of
+# the cell and SRAM LEFs whose gate areas fold that metal in, with a margin
+# in percent of the ratio limit (flow/antenna_lef.py). A design whose
+# settings set antenna_model to kit reads the kit's LEFs as they are.
+set antenna_model folded
+set antenna_model_margin 2
+
 # Design, its SRAM, outline, rows and regions. FLOW_CONFIG names the
 # design's own settings, which every stage reads.
 if {![info exists ::env(FLOW_CONFIG)]} {

@@ -101,3 +101,8 @@ set sram_clock_plan buffer
 
 # Antenna repair margin on the global routes
 set antenna_ratio_margin 20
+
+# Antenna model: the kit's LEFs as they are. The derivative's layout is kept
+# as released, and its GDS is clean under the strict antenna deck with this
+# model; the folded model of flow/settings.tcl would change its diodes.
+set antenna_model kit
