@@ -175,7 +175,7 @@ $(VIEWS_DIR)/views.done: $(VIEWS_DIR)/inputs.sha
 	@touch $@
 
 # The project's own sign-off checks, as make targets that fail on a miss
-SIGNOFF_CHECKS := checks test-checks test-clock-tree-bound test-check-views reset-tests test-reset-tests
+SIGNOFF_CHECKS := checks strict-antenna test-checks test-clock-tree-bound test-check-views reset-tests test-reset-tests
 
 # Sign-off of the release: the released chain (the base and both ECO
 # revisions) and the derivative, built side by side from the checkout, each

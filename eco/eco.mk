@@ -186,7 +186,7 @@ $(1)-signoff: $(1) $(1)-views build/$(1)/design.json
 	    FOUR_STATE_DESIGN=build/$(1)/design.json FOUR_STATE_OUT=build/checks/four_state_$(1) \
 	    || { echo "$(1)-signoff: $$$$check failed"; status=1; }; \
 	done; \
-	for test in $(1)-rounding-test $(1)-trigger-path-test; do \
+	for test in $(1)-strict-antenna $(1)-rounding-test $(1)-trigger-path-test; do \
 	  echo "$(1)-signoff: running make $$$$test"; \
 	  $(MAKE) --no-print-directory $$$$test || { echo "$(1)-signoff: $$$$test failed"; status=1; }; \
 	done; \

@@ -78,7 +78,7 @@ fi
 endef
 
 # Write each bad input from the given database, then run its check on it
-test-checks: test-strict-antenna test-scale-spef test-route-gate
+test-checks: test-strict-antenna test-antenna-lef test-scale-spef test-route-gate
 	@mkdir -p $(CHECK_DIR)
 	SOURCE_ODB=$(CHECK_ODB) CHAIN_REPORT=$(CHECK_CHAINS) BAD_ODB=$(CHECK_DIR)/scan_shift_bad.odb \
 	  $(CHECK_OPENROAD) tests/cases/scan_shift_bad.tcl > $(CHECK_DIR)/scan_shift_bad_write.log 2>&1
@@ -146,6 +146,27 @@ strict-antenna:
 # Judge the report
 	python3 scripts/strict_antenna.py $(STRICT_ANTENNA_DIR)/antenna.lyrdb
 
+# The antenna model copy of the flow (flow/antenna_lef.py) on the kit's SRAM
+# LEF: B_ADDR[6] has a gate area of 0.20085 um2 and its own metal a ratio of
+# 72.511327 (its ANTENNAMAXAREACAR), so its gate area becomes
+# 0.20085 * (1 - 0.02 - 72.511327 / 200) = 0.124013. The script must fail on
+# a technology LEF without the cumulative ratio limit, and on a margin of 50%.
+ANTENNA_LEF_TECH := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+ANTENNA_LEF_SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
+
+.PHONY: test-antenna-lef
+test-antenna-lef:
+	@mkdir -p $(CHECK_DIR)
+	python3 flow/antenna_lef.py $(ANTENNA_LEF_TECH) $(ANTENNA_LEF_SRAM) $(CHECK_DIR)/antenna_sram.lef 2
+	@awk '/PIN B_ADDR\[6\]/,/END B_ADDR\[6\]/' $(CHECK_DIR)/antenna_sram.lef | grep -q 'ANTENNAGATEAREA 0.124013 LAYER Metal2 ;' \
+	  || { echo "test-checks: antenna_lef did not write 0.124013 as the gate area of B_ADDR[6]"; exit 1; }
+	@echo "test-checks: antenna_lef wrote 0.124013 as the gate area of B_ADDR[6]"
+	grep -v ANTENNACUMAREARATIO $(ANTENNA_LEF_TECH) > $(CHECK_DIR)/antenna_no_limit.lef
+	$(call expect_failure,antenna_lef,antenna_no_limit,python3 flow/antenna_lef.py $(CHECK_DIR)/antenna_no_limit.lef \
+	  $(ANTENNA_LEF_SRAM) $(CHECK_DIR)/antenna_bad.lef 2,gives 0 cumulative ratio limits)
+	$(call expect_failure,antenna_lef,antenna_margin_50,python3 flow/antenna_lef.py $(ANTENNA_LEF_TECH) \
+	  $(ANTENNA_LEF_SRAM) $(CHECK_DIR)/antenna_bad.lef 50,the margin 50% is outside 0 to 50%)
+
 # Run the strict antenna check on a report with one marker, a cut report, a
 # report without Ant.i and no report, which must fail, then on a clean report
 # that must pass
@@ -153,6 +174,8 @@ test-strict-antenna:
 	@mkdir -p $(CHECK_DIR)
 	$(call expect_failure,strict_antenna,strict_antenna_marker,python3 scripts/strict_antenna.py \
 	  tests/cases/strict_antenna_marker.lyrdb,1 marker in tests/cases/strict_antenna_marker.lyrdb (Ant.b_Metal2 1))
+	$(call expect_failure,strict_antenna,strict_antenna_release_1_3,python3 scripts/strict_antenna.py \
+	  tests/cases/strict_antenna_release_1_3.lyrdb,22 markers in tests/cases/strict_antenna_release_1_3.lyrdb)
 	head -c 1500 tests/cases/strict_antenna_clean.lyrdb > $(CHECK_DIR)/strict_antenna_cut.lyrdb
 	$(call expect_failure,strict_antenna,strict_antenna_cut,python3 scripts/strict_antenna.py \
 	  $(CHECK_DIR)/strict_antenna_cut.lyrdb,does not parse)

@@ -172,7 +172,7 @@ block's own timing, and the timing gate before detailed routing.
 | `make detail` | Synthesis, floorplan, scan, grid, global and detailed placement |
 | `make finish` | The flow on to the routed database with its filler cells, and the GDS |
 | `make views` | Hand-off views in `build/views/elblag_trig/` |
-| `make signoff` | The release from a clean checkout: the base, both ECO revisions and the derivative built side by side, each on 8 threads (the ECO stages on 4), the sign-off command on all four with `--record`, the project's checks, unit tests, proofs and bench checks of each, the reset transfer bench on every revision, the strict antenna deck on the derivative, and the views check on both delivered revisions and on the derivative against the base |
+| `make signoff` | The release from a clean checkout: the base, both ECO revisions and the derivative built side by side, each on 8 threads (the ECO stages on 4), the sign-off command on all four with `--record`, the project's checks, unit tests, proofs and bench checks of each, the reset transfer bench on every revision, the strict antenna deck on all four, and the views check on both delivered revisions and on the derivative against the base |
 | `make reset-tests`, `make test-reset-tests` | The reset transfer bench on the base and on each revision's copy, and the same tests on release 1.1's transfers and two other bad copies |
 | `make b6-detail`, `make b6-finish`, `make b6-views` | The derivative's flow stages in `build/b6/flow` and views in `build/views/elblag_trig_b6/`; any stage target takes the `b6-` prefix |
 | `make b6-signoff` | The derivative alone: the sign-off command and its checks |
@@ -183,7 +183,7 @@ block's own timing, and the timing gate before detailed routing.
 | `make unit-map` | A picture of the placed cells coloured by unit (`UNIT_MAP_STAGE=final` for the routed design) |
 | `make buffer-causes` | Buffers and ties by cause (`CAUSES_STAGE=final` and so on) |
 | `make extra-drc`, `make density-drc` | The kit's DRC deck with its extra rules, or with its density rules, on the routed GDS; `eco1-` and `eco2-` prefixes run them on each ECO revision. Not part of `make signoff` |
-| `make strict-antenna` | The kit's antenna deck with a stricter diode rule, in which a gate's metal counts as unprotected until a diffusion joins its net on that layer or below, on the routed GDS, judged by `scripts/strict_antenna.py`; `make eco1-strict-antenna` and `make eco2-strict-antenna` on each ECO revision. Not part of `make signoff` |
+| `make strict-antenna` | The kit's antenna deck with a stricter diode rule, in which a gate's metal counts as unprotected until a diffusion joins its net on that layer or below, on the routed GDS, judged by `scripts/strict_antenna.py`; `make eco1-strict-antenna` and `make eco2-strict-antenna` on each ECO revision, `make b6-strict-antenna` on the derivative. All four run in `make signoff` |
 
 Every stage writes a checkpoint under `build/flow/STAGE/` (the derivative's
 under `build/b6/flow/STAGE/`) and is redone when the content of its inputs
