@@ -143,7 +143,7 @@ finish: $(FINAL_GDS)
 
 # Final database, DEF, netlist, parasitics and GDS
 # Buffers at the SRAM inputs that the routes leave over the slew bound
-$(FLOW_DIR)/pin_repair/inputs.sha: $(call stage_odb,postroute) flow/extract.tcl flow/scale_spef.py flow/pin_repair.tcl flow/settings/pin_repair.tcl flow/settings/postroute.tcl flow/settings/route.tcl flow/settings/finish.tcl flow/settings/place.tcl $(FLOW_COMMON) FORCE
+$(FLOW_DIR)/pin_repair/inputs.sha: $(call stage_odb,postroute) flow/extract.tcl flow/scale_spef.py flow/pin_repair.tcl flow/sram_antenna.py flow/antenna_lef.py flow/settings/pin_repair.tcl flow/settings/postroute.tcl flow/settings/route.tcl flow/settings/finish.tcl flow/settings/place.tcl $(FLOW_COMMON) FORCE
 	$(stamp)
 
 $(call stage_odb,pin_repair): $(FLOW_DIR)/pin_repair/inputs.sha

@@ -104,7 +104,76 @@ set route_options [list -output_drc $drc_report -output_maze $stage/maze.log \
   -droute_end_iter $droute_end_iteration -drc_report_iter_step $droute_report_step -verbose 1]
 detailed_route {*}$route_options
 
-# Repair antennas on the new routes
+# Diodes beside the SRAM inputs whose own metal OpenROAD's checker cannot
+# hold once other gates join their nets (flow/sram_antenna.py). Each round
+# reads the checker's ratios, puts a diode beside each pin that it lists,
+# off the macro's pin edge, with every other cell locked, and routes the
+# changed nets again.
+set diodes 0
+if {$antenna_model eq "folded"} {
+  set diode_master [[ord::get_db] findMaster $antenna_diode]
+  for {set round 1} {$round <= $antenna_rounds} {incr round} {
+    set report $stage/sram_antenna_$round.rpt
+    check_antennas -verbose -report_file $report
+    set listed {}
+    foreach line [split [exec python3 flow/sram_antenna.py $report $sram_lef $tech_lef $antenna_model_margin 2>@ stderr] \n] {
+      puts $line
+      if {[regexp {^PIN (\S+) } $line -> name]} {
+        lappend listed $name
+      }
+    }
+    file delete $report
+    if {![llength $listed]} break
+    set before [net_pins]
+    global_route -start_incremental
+    foreach name $listed {
+      set slash [string last / $name]
+      set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+      set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+      set macro_box [$inst getBBox]
+      set pin_box [$iterm getBBox]
+      set x [expr {double([$pin_box xMin] + [$pin_box xMax]) / 2 / $dbu}]
+      if {[$pin_box yMin] + [$pin_box yMax] < [$macro_box yMin] + [$macro_box yMax]} {
+        set y [expr {double([$macro_box yMin]) / $dbu - $pin_repair_offset - [$diode_master getHeight] / double($dbu)}]
+      } else {
+        set y [expr {double([$macro_box yMax]) / $dbu + $pin_repair_offset}]
+      }
+      set diode [odb::dbInst_create $block $diode_master sram_antenna_$diodes]
+      $diode setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+      $diode setPlacementStatus PLACED
+      [$diode findITerm A] connect [$iterm getNet]
+      puts "pin_repair: diode sram_antenna_$diodes beside $name at ([format %.1f $x] [format %.1f $y]) um"
+      incr diodes
+    }
+    set locked {}
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] eq "PLACED" && ![string match sram_antenna_* [$inst getName]]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+    detailed_placement -max_displacement $max_displacement
+    foreach inst $locked {
+      if {[$inst getPlacementStatus] eq "LOCKED"} {
+        $inst setPlacementStatus PLACED
+      }
+    }
+    global_connect
+    set after [net_pins]
+    dict for {name pins} $after {
+      if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
+      set net [$block findNet $name]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    global_route -end_incremental
+    detailed_route {*}$route_options
+  }
+}
+puts "pin_repair: $diodes diodes beside SRAM inputs"
+
+# Repair antennas on the new routes, those around the SRAM inputs' diodes too
 for {set round 1} {$round <= $antenna_rounds} {incr round} {
   if {![check_antennas -report_file $stage/antenna_$round.rpt]} break
   repair_antennas $antenna_diode -iterations 1 -ratio_margin $antenna_ratio_margin
@@ -112,6 +181,7 @@ for {set round 1} {$round <= $antenna_rounds} {incr round} {
   global_connect
   detailed_route {*}$route_options
 }
+
 set antennas [check_antennas -report_file $stage/antenna.rpt]
 puts "pin_repair: $antennas antenna violations"
 

@@ -146,6 +146,10 @@ strict-antenna:
 # Judge the report
 	python3 scripts/strict_antenna.py $(STRICT_ANTENNA_DIR)/antenna.lyrdb
 
+# The SRAM input list of the flow (flow/sram_antenna.py) on a report whose
+# B_ADDR[0] reaches 160 on Metal3 before a diffusion joins, 204.56 with the
+# pin's own 44.56, and whose B_BM[0] stays at 160 plus 4.39: it must list
+# B_ADDR[0] alone, and fail on the report with a layer line cut.
 # The antenna model copy of the flow (flow/antenna_lef.py) on the kit's SRAM
 # LEF: B_ADDR[6] has a gate area of 0.20085 um2 and its own metal a ratio of
 # 72.511327 (its ANTENNAMAXAREACAR), so its gate area becomes
@@ -166,6 +170,13 @@ test-antenna-lef:
 	  $(ANTENNA_LEF_SRAM) $(CHECK_DIR)/antenna_bad.lef 2,gives 0 cumulative ratio limits)
 	$(call expect_failure,antenna_lef,antenna_margin_50,python3 flow/antenna_lef.py $(ANTENNA_LEF_TECH) \
 	  $(ANTENNA_LEF_SRAM) $(CHECK_DIR)/antenna_bad.lef 50,the margin 50% is outside 0 to 50%)
+	python3 flow/sram_antenna.py tests/cases/sram_antenna.rpt $(ANTENNA_LEF_SRAM) $(ANTENNA_LEF_TECH) 2 > $(CHECK_DIR)/sram_antenna.log
+	@grep -qx 'PIN u_bank0.u_macro/B_ADDR\[0\] 204.56' $(CHECK_DIR)/sram_antenna.log && ! grep -q 'B_BM' $(CHECK_DIR)/sram_antenna.log \
+	  || { echo "test-checks: sram_antenna did not list B_ADDR[0] alone at 204.56"; exit 1; }
+	@echo "test-checks: sram_antenna listed B_ADDR[0] alone at 204.56"
+	sed 's/Layer: Metal3/Layer Metal3/' tests/cases/sram_antenna.rpt > $(CHECK_DIR)/sram_antenna_bad.rpt
+	$(call expect_failure,sram_antenna,sram_antenna_bad,python3 flow/sram_antenna.py $(CHECK_DIR)/sram_antenna_bad.rpt \
+	  $(ANTENNA_LEF_SRAM) $(ANTENNA_LEF_TECH) 2,line 19 does not parse)
 
 # Run the strict antenna check on a report with one marker, a cut report, a
 # report without Ant.i and no report, which must fail, then on a clean report
