@@ -321,7 +321,7 @@ cell, SRAMs included. Its goal ``eco_cells_changed``, the cells added plus
 the start cells moved, is at most 150.
 
 The exceptions name what the patch changes on purpose, each with a comment.
-ECO 1 lists none: on the base of release 1.3 its patch only adds cells.
+ECO 1 lists none: on the bases of releases 1.3 and 1.4 its patch only adds cells.
 Where a base holds hold delay cells in front of the old data inputs of the
 term registers, the patch leaves them without a load and removes them, and
 the exceptions must name them (``hold11425`` and ``hold11436`` on release

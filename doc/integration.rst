@@ -22,11 +22,13 @@ Release 1.0, commit 50193db, holds both delivered revisions. Release 1.1
 added the derivative ``elblag_trig_b6`` (section Derivative) and gave the
 Liberty models the earliest clock-to-output arcs. Release 1.2 mended the
 configuration and status transfers after a reset of one domain, so every
-revision was laid out again, and release 1.3 lays out the base and its ECO
-revisions once more (run 28), with a clock buffer beside each SRAM. The
-derivative is release 1.2's (run 26). The release's commit is named in the
-README, and the figures below are run 28's for the base and the ECO
-revisions unless they name another run.
+revision was laid out again. Release 1.3 laid out the base and its ECO
+revisions once more (run 28), with a clock buffer beside each SRAM, and
+release 1.4 does so again (run 29), with antenna checks that count the
+metal inside the cells and SRAMs, so that every revision is clean under the
+strict antenna deck. The derivative is release 1.2's (run 26). The
+release's commit is named in the README, and the figures below are run
+29's for the base and the ECO revisions unless they name another run.
 
 ================  =====================  ===================================================
 Revision          Configuration          Change against the base
@@ -100,13 +102,10 @@ The GDS holds the cells, the SRAMs as the kit's cells, the routing and the
 filler cells, but no metal or Activ fill. The GDS of both delivered
 revisions is clean under the kit's main rules (sign-off) and its extra rules
 (``make extra-drc``, ``make eco2-extra-drc``) in run 28. The kit's antenna
-deck passes, but its stricter copy (``make strict-antenna``), in which a
-gate's metal counts as unprotected until a diffusion joins its net on that
-layer or below, finds two gates over the ratio of 200 in both delivered
-revisions (run 28): an address input of bank 1's SRAM, ``B_ADDR[2]``, at
-226.44, and the data input of bank 6's write address register
-``write_address_q[2]`` at 200.39, each on a net driven by a repair buffer.
-The density rules were not run on release 1.3. They fail on the block alone
+deck passes, and so does its stricter copy (``make strict-antenna``), in
+which a gate's metal counts as unprotected until a diffusion joins its net
+on that layer or below, on every revision (run 29).
+The density rules were not run on release 1.4. They fail on the block alone
 (``make density-drc`` on run 14's GDS, which equals run 18's): the global minimum
 density of Activ, Metal1 to Metal5, TopMetal1 and TopMetal2, and the 25%
 coverage of Metal1 to Metal5 in 800 um windows. Your fill must therefore
@@ -187,12 +186,12 @@ Ports                           Outside   Inside    Drive or load
                                                     ``ring_clk``
 ==============================  ========  ========  ==================================
 
-``clk`` reaches the block's registers 1.97 to 2.69 ns after the edge at the
-sg13g2_buf_8 in front of its pin at the slow corner (mean 2.27 ns), and 0.88
-to 1.22 ns at the fast corner (mean 1.02 ns), without derates on the views'
-parasitics (run 28); ``ring_clk`` reaches its registers 2.22 to 2.49 ns and
+``clk`` reaches the block's registers 1.98 to 2.67 ns after the edge at the
+sg13g2_buf_8 in front of its pin at the slow corner (mean 2.26 ns), and 0.88
+to 1.21 ns at the fast corner (mean 1.02 ns), without derates on the views'
+parasitics (run 29); ``ring_clk`` reaches its registers 2.23 to 2.50 ns and
 0.93 to 1.04 ns after its edge. The ECO revision's arrivals are within
-2 ps of these (run 28). Your clock tree
+2 ps of these (run 29). Your clock tree
 must allow for this insertion delay when it balances the block against its
 neighbours.
 
@@ -271,7 +270,7 @@ Static IR drop is limited to 3% per rail (36 mV at the typical 1.20 V). In a
 hierarchy the drops of the levels add, so the limit is shared out. The block's
 share is the drop from its TopMetal1 pins to its cell rails and SRAM pins,
 with every TopMetal1 pin fed as a source at the power of the block's workload
-run. Its sign-off holds that share to 3%, and run 28 measured 0.15% (1.8 mV)
+run. Its sign-off holds that share to 3%, and run 29 measured 0.15% (1.8 mV)
 at 63.5 mW in the base and in the ECO revision. The drop in your
 TopMetal2 grid, bumps and package up to the block's pins adds to it. If the
 chip holds 3% from bump to cell, that leaves 2.85% for your share. If your
@@ -320,7 +319,7 @@ Scan
 The block has 8 scan chains on ``scan_in[7:0]`` and ``scan_out[7:0]``, with
 ``scan_en`` and ``scan_mode``. In the base chains 0 to 6 hold 559
 flip-flops each and chain 7 holds 558, 4,471 in all. In the ECO revision
-chain 7 holds 559 as well, with ``overrun_flag`` in it (run 28). Each ``scan_out`` pin is driven through a
+chain 7 holds 559 as well, with ``overrun_flag`` in it (run 29). Each ``scan_out`` pin is driven through a
 sg13g2_buf_2. Hold ``scan_en`` and ``scan_mode`` at 0 in functional mode.
 
 To shift, set both to 1 and drive ``clk`` and ``ring_clk`` from the same
@@ -341,9 +340,8 @@ figures below are only as good as its views. Take them as estimates.
 The figure marked "views" was timed on run 18's routed database with the
 slow SPEF of its views and the functional SDC, and not by sign-off. On the
 nominal SPEF the same path has +4.21 ns. These figures were not measured
-again on release 1.3, whose SRAM clock pins see the edge 2.20 to 2.76 ns
-after the port at slow and whose worst hold at an SRAM input is +0.087 ns at
-fast (sign-off, run 28).
+again on release 1.4, whose SRAM clock pins see the edge 2.20 to 2.72 ns
+after the port at slow (run 29).
 
 =========================================  ==================================  ================================
 Figure                                     Rests on                            Run 18 (release 1.0)
@@ -390,20 +388,19 @@ base's TopMetal1 straps at the same pitch and offset, across the
 derivative's width.
 
 ===========================================  ==========================  ==========================
-Figure (runs 28 and 26)                      Base                        Derivative
+Figure (runs 29 and 26)                      Base                        Derivative
 ===========================================  ==========================  ==========================
 Die                                          2,952 x 1,476 um            2,746 x 1,373 um
 SRAMs                                        12 x 256x32                 6 x 512x32
-Setup slack, sign-off, slow                  +0.289 ns                   +0.585 ns
+Setup slack, sign-off, slow                  +0.362 ns                   +0.585 ns
 Hold slack, sign-off, worst                  +0.086 ns                   +0.090 ns
-``clk`` mean insertion delay, slow / fast    2.270 / 1.023 ns            1.992 / 0.884 ns
-``ring_clk`` mean insertion delay, slow      2.405 ns                    2.267 ns
+``clk`` mean insertion delay, slow / fast    2.260 / 1.016 ns            1.992 / 0.884 ns
+``ring_clk`` mean insertion delay, slow      2.410 ns                    2.267 ns
 Power at the workload run                    63.5 mW                     60.6 mW
 Static IR drop                               0.15%                       0.09%
 ===========================================  ==========================  ==========================
 
 In both, each SRAM's clock pins are driven by a buffer beside them, and
-every clock pin has an edge within 150 ps at the typical corner. The
-derivative's GDS is clean under the strict antenna deck (section
-Deliverables gives the base's two gates over it), and it has no metal or
-Activ fill, as the base has none.
+every clock pin has an edge within 150 ps at the typical corner. Both GDS
+are clean under the strict antenna deck, and neither has metal or Activ
+fill.

@@ -265,26 +265,26 @@ the root nets of nine compact gated trees over the limit (16 or 32 loads,
 split into 2 or 4 groups). The stage stops if a net would need more than 8
 groups.
 
-The routed trees, from the project's clock tree script on run 28's database
+The routed trees, from the project's clock tree script on run 29's database
 and hand-off parasitics (arrivals without derates, registers only):
 
 ============  =======  =====  =============  ==============  ==============
 Tree          Buffers  Gates  Buffer levels  Slow: skew,     Fast: skew,
                               to the sinks   mean (ns)       mean (ns)
 ============  =======  =====  =============  ==============  ==============
-``clk``       1,266    33     9 to 18        0.720, 2.270    0.343, 1.023
-``ring_clk``  194      2      10 to 13       0.267, 2.405    0.117, 1.008
+``clk``       1,266    33     9 to 18        0.693, 2.260    0.328, 1.016
+``ring_clk``  194      2      10 to 13       0.267, 2.410    0.115, 1.010
 ============  =======  =====  =============  ==============  ==============
 
 The buffer levels count every buffer between the port and a sink, the
 builder's delay buffers included. At the slow corner the SRAM clock pins see
-the edge 2.20 to 2.76 ns after the port, and the registers 1.97 to 2.69 ns.
+the edge 2.20 to 2.72 ns after the port, and the registers 1.98 to 2.67 ns.
 Every clock pin meets the 150 ps that sign-off holds register clock pins to
 and that this plan applies to every clock pin: at the typical corner the
-slowest SRAM clock pin edge is 24.2 ps and the slowest register clock edge
-74.3 ps. The ECO revisions keep the base's tree.
+slowest SRAM clock pin edge is 24.3 ps and the slowest register clock edge
+74.6 ps. The ECO revisions keep the base's tree.
 
-The mean insertion delay of the registers, 2.27 ns at the slow corner, is
+The mean insertion delay of the registers, 2.26 ns at the slow corner, is
 32% of the period, and the 5% derate acts on the whole part of it that a
 launch and a capture path do not share. With a buffer every 150 um the same
 placement gave 18 to 26 buffer levels and 3.39 ns: the clock enters on the
@@ -311,8 +311,8 @@ failed them by up to 1.40 ns. The clock tree stage therefore delays the
 ``ring_clk`` tree at its root until its mean insertion delay is within 0.1 ns
 of the ``clk`` tree's at the slow corner, and repairs hold with the ``shift``
 constraints as well. The match is made on placement estimates. Routed, the
-``ring_clk`` mean is 0.135 ns later than the ``clk`` mean at the slow corner
-and 0.015 ns earlier at the fast corner (run 28), and sign-off passes hold in
+``ring_clk`` mean is 0.150 ns later than the ``clk`` mean at the slow corner
+and 0.006 ns earlier at the fast corner (run 29), and sign-off passes hold in
 ``shift`` with +0.086 ns.
 
 Resets and crossings
@@ -592,6 +592,52 @@ pins and add their own drop, which the chip's budget must hold on top of
 these 3%. The first whole sign-off measured 0.27% (3.3 mV) at 70.3 mW
 (run 8).
 
+Antennas
+~~~~~~~~
+
+The kit's antenna rule holds a gate's cumulative ratio of metal to gate area
+to 200. The flow checks and repairs with OpenROAD, whose checker divides
+only the routed metal on a gate's net by the pin's ``ANTENNAGATEAREA``. The
+kit's deck counts the metal inside the cell or macro that joins the gate as
+well, and the project's strict copy of the deck (``make strict-antenna``)
+also counts a layer's metal as unprotected until a diffusion joins the net
+on that layer or below. An SRAM pin's own wiring is a large share of the
+ratio: the macro's Metal2 from an address pin to its input gate gives up to
+85 by the SRAM's LEF (``ANTENNAPARTIALMETALAREA`` and ``ANTENNAMAXAREACAR``).
+A standard cell's own Metal1 on an input pin gives at most 6.83 (the LEF's
+pin shapes).
+
+The floorplan stage therefore reads run-time copies of the cell and SRAM
+LEFs, written by ``flow/antenna_lef.py``, in which each input pin's gate
+area g becomes g x (1 - 0.02 - r / 200), r being the ratio of the pin's own
+metal. OpenROAD's ratio of the routed metal passes 200 where the deck's
+count of routed and own metal passes 196, so every antenna check and repair
+of the flow and of the ECO stages works to the deck's count with a margin of
+2% of the limit. The global route stage repairs at a margin of a further 20%
+on the global routes; after detailed routing the route, repair and ECO
+stages repair what ``check_antennas`` finds, since ``repair_antennas``'s
+margin does not widen what it finds on detailed routes. The copies change
+only the gate areas, which no stage before global routing reads (run 29's
+global routes passed the timing gate with run 28's figures to the
+picosecond), and the GDS is streamed with the kit's LEFs.
+
+The folded area holds an SRAM pin's own metal only while the SRAM's gate is
+alone on the partial net. Where a buffer's gates join the net on a higher
+layer before any diffusion, the checker divides by their area too, while
+the deck still adds the SRAM's own ratio: bank 6's ``B_ADDR[0]`` read 173.51
+in the checker and 202.81 in the deck on run 29's first layout (44.9 of it
+the macro's own metal). The SRAM input stage therefore reads the checker's
+ratios of every SRAM input pin (``check_antennas -verbose``), adds the pin's
+own ratio to its cumulative ratio on the last metal layer before a
+diffusion joins, which bounds the deck's count from above since the
+checker's gate areas are the smaller, and puts a diode beside each pin
+where the sum reaches 196, off the macro's pin edge, then routes the
+changed nets again (``flow/sram_antenna.py``, ``flow/pin_repair.tcl``).
+The ECO stages do not run this step, since neither ECO reroutes an SRAM
+input; the strict deck judges every revision in ``make signoff``. The
+derivative reads the kit's LEFs and has no such step (section Ties and
+antennas).
+
 Timing budgets
 --------------
 
@@ -649,6 +695,8 @@ Base at placement, into ``proportional_term``      3.59        4
 Base at placement, into ``integral_term``          4.18        4
 Base routed, into ``proportional_term``            2.701       14
 ECO 1 routed, into the term registers              0.573       15
+Base routed, release 1.4                           4.231       29
+ECO 1 routed, release 1.4                          1.139       29
 =================================================  ==========  =================
 
 The rounding takes 2.1 ns of the stage at synthesis. The base keeps the
@@ -892,7 +940,7 @@ Slowest clock pin edge, typical (ps)   401          105
 
 Routed, on the hand-off parasitics without derates (run 26), the ``clk``
 registers spread over 0.476 ns at the slow corner with a mean of 1.992 ns,
-against the base's 0.720 ns and 2.270 ns (run 28), and over 0.195 ns at fast
+against the base's 0.693 ns and 2.260 ns (run 29), and over 0.195 ns at fast
 (mean 0.884 ns). The SRAM clock pins arrive at 1.88 to 2.14 ns at slow,
 within the registers' spread, with edges of 23.6 ps at the typical corner,
 and the slowest register clock edge is 62.1 ps. The ``ring_clk`` mean is
@@ -915,9 +963,7 @@ the nets of the scan outputs' ties. The routed derivative has 1,846 ties for
 2,720 constant pins (run 26).
 
 The global route stage puts antenna diodes on the routes with a ratio
-margin of 20%, as in the base, and the derivative's GDS is clean under the
-strict antenna deck (``make b6-strict-antenna``, run 26). The base's GDS of
-run 28 is not: the deck finds two gates over 200, an input gate of bank 1's
-SRAM under its ``B_ADDR[2]`` pin at 226.44 and the D input of bank 6's
-``write_address_q[2]`` at 200.39, each on a net that a repair buffer drives
-over a long wire.
+margin of 20%, as in the base, but the derivative's checks read the kit's
+LEFs, not the copies with the pins' own metal folded into the gate areas
+(section Antennas), so that its layout stays as released. Its GDS is clean
+under the strict antenna deck (``make b6-strict-antenna``, runs 26 and 29).

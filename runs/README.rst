@@ -40,6 +40,7 @@ Run                            Commit   Stage    WNS (ns)  TNS (ns)  Hold    Ove
 `26 <26_b6_ties.rst>`_         ed9ddba  signoff  +0.585    0.000     +0.090  0         0    1,657,566
 `27 <27_one_run.rst>`_         afcd99b  signoff  +0.315    0.000     +0.076  --        0    1,984,779
 `28 <28_sram_clocks.rst>`_     6b238c9  signoff  +0.289    0.000     +0.086  0         0    1,969,549
+`29 <29_antenna_model.rst>`_    aca8751  signoff  +0.362    0.000     +0.086  0         0    1,969,858
 =============================  =======  =======  ========  ========  ======  ========  ===  ==========
 
 Run 1 gives the cells of synthesis alone, without the SRAMs. The ECO 1

@@ -20,60 +20,77 @@ filter's terms to nearest, and `elblag_trig_eco2` adds the sticky
 delivered. The derivative `elblag_trig_b6` is a block of its own for the
 next ASIC: the ECO revision's function with the buffer in six 512x32 SRAMs,
 on a die 13% smaller. Release 1.2 mended the configuration and status
-transfers after a reset of one domain in all four. Release 1.3 lays out the
-base again with a clock buffer beside each SRAM, and both ECOs on the new
-base; the derivative is release 1.2's.
+transfers after a reset of one domain in all four. Release 1.3 laid out the
+base again with a clock buffer beside each SRAM. Release 1.4 lays it out
+once more with antenna checks that count the metal inside the cells and
+SRAMs, and both ECOs on the new base; the derivative is release 1.2's.
 
-<img src="runs/img/routed_28.png" alt="Routed layout of the base, run 28" width="600">
+<img src="runs/img/routed_29.png" alt="Routed layout of the base, run 29" width="600">
 
 ## Targets and results
 
-Every figure below is from run 28 (base and ECO revisions) or run 26
-(derivative) unless the last column names another run. Run 28 built the
-base and both ECO revisions with the new clock settings and ran `make
-signoff` on commit 6b238c9, which signed off all four configurations. Run
+Every figure below is from run 29 (base and ECO revisions) or run 26
+(derivative) unless the last column names another run. Run 29 built the
+base and both ECO revisions with the new antenna checks and ran `make
+signoff` on commit aca8751, which signed off all four configurations. Run
 26, `make b6-signoff` on commit ed9ddba from an empty build folder, built
-and signed off the derivative, whose database run 28 reused unchanged.
+and signed off the derivative, which run 29 rebuilt with the same final
+database.
 
 | Target | Bar and its source | Base, `elblag_trig` | ECO revision, `elblag_trig_eco2` | Derivative, `elblag_trig_b6` | Run |
 |---|---|---|---|---|---|
-| Main clock setup, slow corner, OCV | 7.142 ns (140 MHz), WNS >= 0 (specification) | +0.289 ns | +0.289 ns | +0.585 ns | 28, 26 |
-| Hold, every mode and corner | >= 0 (specification) | +0.086 ns (fast, shift) | +0.086 ns (fast, shift) | +0.090 ns (fast, shift) | 28, 26 |
-| Port skew | 0.5 ns in func, 1.2 ns in shift (sign-off) | 0.204 ns | 0.204 ns | 0.237 ns | 28, 26 |
-| Register clock pin slew, typical | 150 ps (sign-off) | 72 ps | 72 ps | 60 ps | 28, 26 |
-| SRAM clock pin slew, typical | 150 ps, the register bound, which the plan applies to every clock pin (sign-off leaves SRAM pins out; the project's clock tree script holds them) | 24 ps | 24 ps | 24 ps | 28, 26 |
-| `clk` skew and mean insertion delay, registers | a few hundred ps of skew as the aim (plan) | 0.720 ns, 2.270 ns at slow; 0.343 ns, 1.023 ns at fast | the base's tree | 0.476 ns, 1.992 ns at slow; 0.195 ns, 0.884 ns at fast | 28, 26 |
-| `ring_clk` skew and mean insertion delay | none set | 0.267 ns, 2.405 ns at slow | the base's tree | 0.115 ns, 2.267 ns at slow | 28, 26 |
-| Carrier loop stage slack for ECO 1, slow, OCV | >= 2.5 ns in the base (plan) | 3.129 ns on the nominal extraction | 0.287 ns after the rounding | built in | 28 |
-| ECO cells added and moved | at most 150 for each ECO (specification) | -- | ECO 1: 97 added, 0 moved; ECO 2: 7 added, 0 moved | -- | 28 |
-| Scan | 8 balanced chains (specification) | 7 chains of 559 and one of 558 | 8 chains of 559 | one chain of 529 and 7 of 528 | 28, 26 |
-| Throughput | 1000 samples per kcycle (sign-off goal) | 1000 | 1000 | 1000 | 28, 26 (bench) |
+| Main clock setup, slow corner, OCV | 7.142 ns (140 MHz), WNS >= 0 (specification) | +0.362 ns | +0.362 ns | +0.585 ns | 29, 26 |
+| Hold, every mode and corner | >= 0 (specification) | +0.086 ns (fast, shift) | +0.086 ns (fast, shift) | +0.090 ns (fast, shift) | 29, 26 |
+| Port skew | 0.5 ns in func, 1.2 ns in shift (sign-off) | 0.190 ns | 0.190 ns | 0.237 ns | 29, 26 |
+| Register clock pin slew, typical | 150 ps (sign-off) | 72 ps | 73 ps | 60 ps | 29, 26 |
+| SRAM clock pin slew, typical | 150 ps, the register bound, which the plan applies to every clock pin (sign-off leaves SRAM pins out; the project's clock tree script holds them) | 24 ps | 24 ps | 24 ps | 29, 26 |
+| `clk` skew and mean insertion delay, registers | a few hundred ps of skew as the aim (plan) | 0.693 ns, 2.260 ns at slow; 0.328 ns, 1.016 ns at fast | the base's tree | 0.476 ns, 1.992 ns at slow; 0.195 ns, 0.884 ns at fast | 29, 26 |
+| `ring_clk` skew and mean insertion delay | none set | 0.267 ns, 2.410 ns at slow | the base's tree | 0.115 ns, 2.267 ns at slow | 29, 26 |
+| Carrier loop stage slack for ECO 1, slow, OCV | >= 2.5 ns in the base (plan) | 4.231 ns on the nominal extraction | 1.139 ns after the rounding | built in | 29 |
+| ECO cells added and moved | at most 150 for each ECO (specification) | -- | ECO 1: 97 added, 0 moved; ECO 2: 7 added, 0 moved | -- | 29 |
+| Scan | 8 balanced chains (specification) | 7 chains of 559 and one of 558 | 8 chains of 559 | one chain of 529 and 7 of 528 | 29, 26 |
+| Throughput | 1000 samples per kcycle (sign-off goal) | 1000 | 1000 | 1000 | 29, 26 (bench) |
 | Carrier loop, new phase | within 9 cycles (specification) | 7 cycles | 7 cycles | 7 cycles | by design (trigger path specification, Advance and latency), matched by the trigger path unit test |
 | Timing loop, new interval | within 12 cycles (specification) | 8 cycles | 8 cycles | 8 cycles | as above |
-| Cells | about 32,000, an estimate (specification; locked limit 32000, sign-off's bar 1.5 times it) | 42,716 after synthesis | 42,789 after synthesis | 42,076 after synthesis, 1,846 ties against the base's 4,467 | 28, 26 |
-| Utilization | 45% (specification) | 46.5% routed | 46.5% routed | 45.3% routed | 28, 26 |
-| Outline | 2:1, long edges north and south (specification) | 2,952 x 1,476 um | the same | 2,746 x 1,373 um, pins at the base's places | 28, 26 |
-| Static IR drop | at most 3% per rail (specification) | 0.15% at 63.5 mW | 0.15% at 63.5 mW | 0.09% at 60.6 mW | 28, 26 |
-| DRC, LVS | clean (specification) | clean, extra rules too | clean, extra rules too | clean; extra rules not run | 28, 26 |
-| Strict antenna deck | ratio 200 | **22 markers on two gates**, at 226.44 (bank 1 SRAM input under `B_ADDR[2]`) and 200.39 (bank 6's `write_address_q[2]` D input) | the same 22 markers | clean | 28, 26 |
-| Coverage | 90% of lines and branches (sign-off) | 98.5% lines, 97.1% branches | 98.6%, 97.1% | 98.6%, 97.1% | 28, 26 |
-| Mutants | 85% caught, 70% in control (sign-off) | 28 of 30, 20 of 20 in control | 28 of 30, 20 of 20 | 29 of 30, 20 of 20 | 28, 26 |
-| Load after a main reset | 6 `ring_clk` periods, 9 after a cut transfer, 12 from the fall after a short reset (specification) | 4.97, 8.40 and 11.09 periods at worst | the same | the same | 28 (reset transfer bench, 8 seeds) |
+| Cells | about 32,000, an estimate (specification; locked limit 32000, sign-off's bar 1.5 times it) | 42,716 after synthesis | 42,789 after synthesis | 42,076 after synthesis, 1,846 ties against the base's 4,467 | 29, 26 |
+| Utilization | 45% (specification) | 46.5% routed | 46.5% routed | 45.3% routed | 29, 26 |
+| Outline | 2:1, long edges north and south (specification) | 2,952 x 1,476 um | the same | 2,746 x 1,373 um, pins at the base's places | 29, 26 |
+| Static IR drop | at most 3% per rail (specification) | 0.15% at 63.5 mW | 0.15% at 63.5 mW | 0.09% at 60.6 mW | 29, 26 |
+| DRC, LVS | clean (specification) | clean, extra rules too | clean, extra rules too | clean; extra rules not run | 29, 26 |
+| Strict antenna deck | ratio 200 | clean, 361 diodes (release 1.3: 22 markers on two gates, at 226.44 and 200.39) | clean; ECO 1 clean too | clean | 29 |
+| Coverage | 90% of lines and branches (sign-off) | 98.5% lines, 97.1% branches | 98.6%, 97.1% | 98.6%, 97.1% | 29, 26 |
+| Mutants | 85% caught, 70% in control (sign-off) | 28 of 30, 20 of 20 in control | 28 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29, 26 |
+| Load after a main reset | 6 `ring_clk` periods, 9 after a cut transfer, 12 from the fall after a short reset (specification) | 4.97, 8.40 and 11.09 periods at worst | the same | the same | 29 (reset transfer bench, 8 seeds) |
 
 ## Status
 
-Release 1.3 is commit 6b238c9: its sources and flow are those of that
-commit, and the commits after it change only records and documents. Run 28
-built the base and both ECO revisions with the flow of commit 4e2cdbb,
-which 6b238c9 leaves unchanged, and ran `make signoff` on 6b238c9 with
-those stages and run 26's derivative, in which no stage was out of date.
-The sign-off command gave SIGNOFF PASS on `elblag_trig`,
-`elblag_trig_eco1`, `elblag_trig_eco2` and `elblag_trig_b6`, and the
-project's checks, the reset transfer bench on every revision, the strict
-antenna deck on the derivative and the views checks passed on each, with
-no item held open (the project has no `tb/pending` or `signoff/pending`).
-The flow took 80 minutes and `make signoff` 40. The new base needs no ECO script or patch of its own: ECO 1 and ECO 2
-run unchanged on it, and ECO 1 removes no start cell.
+Release 1.4 is commit aca8751: its sources and flow are those of that
+commit, and the commits after it change only records and documents. Run 29
+built the base and both ECO revisions with that commit's flow, and `make
+signoff` on aca8751, with those stages and the derivative rebuilt beside
+them, ran no flow stage (only ECO 1's stage slack reports). The sign-off command gave SIGNOFF PASS on
+`elblag_trig`, `elblag_trig_eco1`, `elblag_trig_eco2` and
+`elblag_trig_b6`, and the project's checks, the strict antenna deck and
+the reset transfer bench on every revision and the views checks passed on
+each, with no item held open (the project has no `tb/pending` or
+`signoff/pending`). The new base needs no ECO script or patch of its own:
+ECO 1 and ECO 2 run unchanged on it, and ECO 1 removes no start cell.
+Release 1.3's two gates over the strict deck's limit were mended in the
+flow, not by an ECO or metal change, so no such script or patch exists.
+
+The flow's antenna checks read copies of the cell and SRAM LEFs in which
+each input pin's gate area is reduced to hold the metal inside the cell or
+macro that the kit's deck counts, and the SRAM input stage puts a diode
+beside each SRAM input whose own metal and routed ratio reach 196
+(implementation plan, section Antennas). The derivative keeps the kit's
+LEFs and has no such step: its layout is release 1.2's, rebuilt bit for
+bit in run 29, and clean under the strict deck.
+
+Release 1.3 is commit 6b238c9. Its base has 22 markers under the strict
+antenna deck on two gates (226.44 at bank 1's SRAM input `B_ADDR[6]`,
+under the `B_ADDR[2]` pin, and 200.39 at bank 6's `write_address_q[2]` D
+input); its report is `tests/cases/strict_antenna_release_1_3.lyrdb`, on
+which the check must fail.
 
 Release 1.2 is commit ed9ddba, release 1.1 commit 9d18fdf and release 1.0
 commit 50193db. `make signoff` at any of them rebuilds its databases with
@@ -98,15 +115,12 @@ and stands in for it; it passes on all four configurations.
 
 Open items:
 
-- **Strict antenna deck on the base and the ECO revisions.** The kit's
-  antenna deck and sign-off's antenna item pass, but the stricter copy of
-  the deck (`make strict-antenna`) finds 22 markers on two gates in run 28's
-  base and ECO 2 (not run on ECO 1): an input gate of bank 1's SRAM under
-  its `B_ADDR[2]` pin at a cumulative ratio of 226.44 from Metal2 up, and
-  the D input of bank 6's `write_address_q[2]` at 200.39 from Metal3 up,
-  against 200. Both nets are driven by a buffer that the flow's repair put
-  on a long wire. The deck was not run on release 1.2's base; release 1.1's
-  had 8 markers at 200.77. The derivative is clean.
+- The antenna fold holds a standard cell's own Metal1 (a ratio of at most
+  6.83) only while the cell's gate is alone on the partial net; where other
+  gates join lower down, the checker can read up to that ratio less than
+  the deck, against the fold's margin of 4. The ECO stages do not run the
+  SRAM input step. The strict deck, which judges every revision in `make
+  signoff`, is clean on all four in run 29.
 - Sign-off's mutants leave a survivor in the mended transfers on every
   configuration: the reset of the output flop of `u_load_request_sync`, the
   ring side's synchronizer of the load request, removed. The released bench
@@ -122,7 +136,7 @@ Open items:
 - Utilization is 46.5% routed in the base against 45%. The outline was fixed
   at RTL freeze at 45.8% by the plan's formula, and the locked die area
   keeps it.
-- The kit's density rules were not run on release 1.3, nor its extra DRC
+- The kit's density rules were not run on release 1.4, nor its extra DRC
   rules on ECO 1. The GDS has no metal or Activ fill, and on release 1.1 the
   density rules failed on the block alone (run 18), so the chip's fill must
   cover it.
@@ -131,7 +145,7 @@ Open items:
   0.1.3, whose cells are faster, so the models are the more pessimistic
   (run 23's record).
 - `ring_clk` is matched to `clk` on placement estimates at the slow corner.
-  Routed, its mean is 0.135 ns later than `clk`'s at slow in the base.
+  Routed, its mean is 0.150 ns later than `clk`'s at slow in the base (run 29).
   Scan shift passes hold at sign-off.
 - The first pass-through stage is gated on `pt_in_valid`, which puts an
   input pin on a clock gate's enable.
