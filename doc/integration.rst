@@ -101,7 +101,7 @@ earlier on an earliest output change at slow.
 The GDS holds the cells, the SRAMs as the kit's cells, the routing and the
 filler cells, but no metal or Activ fill. The GDS of both delivered
 revisions is clean under the kit's main rules (sign-off) and its extra rules
-(``make extra-drc``, ``make eco2-extra-drc``) in run 28. The kit's antenna
+(``make extra-drc``, ``make eco2-extra-drc``) in run 29. The kit's antenna
 deck passes, and so does its stricter copy (``make strict-antenna``), in
 which a gate's metal counts as unprotected until a diffusion joins its net
 on that layer or below, on every revision (run 29).

@@ -211,6 +211,8 @@ Beside ``make signoff``, on the same databases:
 
 - ``make extra-drc`` on the base: the kit's DRC deck with its extra rules
   passed (3 of 3 items, 2,021 s).
+- ``make eco2-extra-drc``: the same deck on ECO 2 passed (3 of 3 items,
+  1,935 s).
 - ``make strict-antenna`` on the first layout's and the final base's GDS:
   8 markers and 0 (694 s each, logs above). In ``make signoff`` the deck
   found 0 markers on the base, ECO 1, ECO 2 and the derivative.
