@@ -633,8 +633,11 @@ diffusion joins, which bounds the deck's count from above since the
 checker's gate areas are the smaller, and puts a diode beside each pin
 where the sum reaches 196, off the macro's pin edge, then routes the
 changed nets again (``flow/sram_antenna.py``, ``flow/pin_repair.tcl``).
-The ECO stages do not run this step, since neither ECO reroutes an SRAM
-input; the strict deck judges every revision in ``make signoff``. The
+On run 29's base the step put diodes beside bank 4's ``B_ADDR[2]`` and
+bank 6's ``B_ADDR[0]``, and the base has 361 diodes in all. The ECO stages
+do not run this step; the strict deck judges every revision in ``make
+signoff`` and found no marker on the base or either ECO revision (run 29).
+The
 derivative reads the kit's LEFs and has no such step (section Ties and
 antennas).
 
